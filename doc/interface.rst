@@ -336,7 +336,9 @@ tri-stated.
      - bypass, captures 0
      - 1
 
-MBIST_CTRL captures the current request. At Update-DR a 1 raises the request
+MBIST_CTRL captures the current request. The instruction register and the
+request load on the falling edge of tck in Update-IR and Update-DR. There a 1
+raises the request
 when no handshake is in progress, that is, when both the request and the
 synchronized acknowledge are low. A 0, or a 1 during a handshake, changes
 nothing. The TAP lowers the request when it sees the acknowledge.
@@ -384,7 +386,9 @@ A run is started and read through the TAP:
 #. The memories pass when done is 1, aborted is 0 and bits 39:2 are 0.
 
 A run overwrites all macros, so the decoding state is lost. bist_mode stays
-high and decoding stays halted after the run until the next core reset. The
+high and decoding stays halted after the run until the next core reset. From
+the start of the run the input FIFO is held as during a core reset, so beats
+already in it are dropped and s_axis_tready stays low until that reset ends. The
 status must be read before that reset, because the reset clears it.
 
 .. list-table::

@@ -106,3 +106,8 @@ reason = "trst_n passes a two-stage synchronizer for the TAP's synchronously res
 scheme = "other"
 from = ["trst_n"]
 reason = "IEEE 1149.1 resets the TAP controller and its update stages asynchronously, and the test equipment holds TMS high while trst_n is released, so the controller stays in Test-Logic-Reset across the release"
+
+# a stuck bit in one macro model must be caught by the memory BIST run through the TAP
+[[fault]]
+patch = "tests/faults/bist_stuck_bit.patch"
+fails = "bench:run/test=bist"

@@ -12,6 +12,7 @@ module bpd_input_fifo (
   output logic [63:0] beat_data,
   output logic        beat_last,
   input  logic        beat_ready,
+  input  logic        halt,
   output logic        core_hold
 );
 
@@ -147,7 +148,11 @@ module bpd_input_fifo (
       read_gray       <= 5'd0;
       beat_valid_q    <= 1'b0;
     end else begin
-      if (in_ack_seen) begin
+      // a memory BIST run holds the input side as a core reset would, so no beat is taken
+      // while decoding is halted
+      if (halt) begin
+        core_reset_flag <= 1'b1;
+      end else if (in_ack_seen) begin
         core_reset_flag <= 1'b0;
       end
       core_ack <= in_reset_seen;

@@ -75,7 +75,8 @@ module bpd_tap (
     end
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  // update stages load on the falling edge inside update-ir and update-dr, as IEEE 1149.1 requires
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       instruction <= IR_IDCODE;
     end else if (state == TEST_LOGIC_RESET) begin
@@ -133,7 +134,7 @@ module bpd_tap (
   end
 
   // memory bist request
-  always_ff @(posedge tck or negedge trst_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       mbist_request <= 1'b0;
     end else if (acknowledge_sync) begin

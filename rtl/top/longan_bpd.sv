@@ -116,6 +116,7 @@ module longan_bpd (
     .beat_data    (beat_data),
     .beat_last    (beat_last),
     .beat_ready   (beat_ready),
+    .halt         (mbist_halt),
     .core_hold    (fifo_hold)
   );
 
