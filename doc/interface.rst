@@ -108,7 +108,9 @@ transferred at a rising clock edge with tvalid and tready high.
      - 1 each
      - static
      - west
-     - scan shift enable, test mode
+     - scan shift enable, and test mode, which takes each reset straight
+       from its pin in place of its synchronizer and leaves all other logic
+       as in functional operation
    * - scan_in
      - in
      - 10

@@ -246,6 +246,11 @@ window position w = r - r0 from 0 to 5. Its boundary round is r0-1. Within an
 engine a slide runs: load of 36 row words, iteration, drain, commit of rounds
 r0 to r0+2 (12 beats and the boundary update), then idle with win_ready high.
 
+The schedule fixes the engine's timing. With cmt_ready held high, the last
+commit beat follows the transfer of the last window word by a constant number
+of cycles plus the number of layers issued in the slide, so two slides that
+issue the same number of layers take the same time.
+
 After a core reset, an initialization pass of 36 cycles runs before the first
 load with win_ready low. It writes rounds -3 to -1 with the data prior that
 cfg_data_prior carries during the pass, syndrome posteriors of +511 and
