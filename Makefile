@@ -1,0 +1,153 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := place
+.DELETE_ON_ERROR:
+# one OpenROAD session at a time, each pinned to 8 threads
+.NOTPARALLEL:
+
+include flow/synth.mk
+
+ENGINE := build/bpd_engine
+TOP := build/longan_bpd
+ENGINE_NETLIST ?= $(ENGINE)/synth.v
+TOP_NETLIST ?= $(TOP)/synth.v
+ENGINE_SDC ?= constraints/bpd_engine.sdc
+TOP_SDC ?= constraints/longan_bpd.sdc
+SCAN_SWAP ?= flow/scan/swap.tcl
+OPENROAD ?= openroad
+PYTHON ?= python3
+
+.PHONY: floorplan pdn place abstract engine top bumps images check-floorplan \
+	check-floorplan-top check-floorplan-bad ci ci-signoff ci-flow ci-early FORCE
+
+floorplan: $(ENGINE)/2_floorplan.odb $(TOP)/2_floorplan.odb
+pdn: $(ENGINE)/3_pdn.odb $(TOP)/3_pdn.odb
+place: engine top
+engine: $(ENGINE)/4_place.odb
+top: $(TOP)/4_place.odb
+abstract: $(ENGINE)/bpd_engine.lef
+ENGINE_VIEWS := $(ENGINE)/bpd_engine.lef $(foreach corner,ss tt ff,$(ENGINE)/bpd_engine_$(corner).lib)
+
+# stage stamps
+# A stamp holds the hash of its stage's inputs and is rewritten only when
+# that hash changes, so a stage reruns on new content and never on a new date.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+# one stage: level, script, output, extra environment
+define openroad
+	@mkdir -p $(dir $(3))logs $(dir $(3))reports
+	LEVEL=$(1) OUTPUT=$(3) SIGNOFF_MODE=flow $(4) \
+	  $(OPENROAD) -no_init -no_splash -exit $(2) 2>&1 | tee $(dir $(3))logs/$(basename $(notdir $(3))).log
+endef
+
+COMMON := flow/platform.tcl flow/read_sdc.tcl
+
+# engine
+$(ENGINE)/stamps/floorplan: $(ENGINE_NETLIST) $(ENGINE_SDC) $(SCAN_SWAP) $(COMMON) \
+		flow/engine/floorplan.tcl FORCE
+	$(call stamp)
+$(ENGINE)/2_floorplan.odb: $(ENGINE)/stamps/floorplan
+	$(call openroad,bpd_engine,flow/engine/floorplan.tcl,$@,\
+	  NETLIST=$(ENGINE_NETLIST) SDC=$(ENGINE_SDC) SCAN_SWAP=$(SCAN_SWAP))
+
+$(ENGINE)/stamps/pdn: $(ENGINE)/2_floorplan.odb flow/engine/pdn.tcl flow/platform.tcl FORCE
+	$(call stamp)
+$(ENGINE)/3_pdn.odb: $(ENGINE)/stamps/pdn
+	$(call openroad,bpd_engine,flow/engine/pdn.tcl,$@,INPUT=$(ENGINE)/2_floorplan.odb)
+
+$(ENGINE)/stamps/place: $(ENGINE)/3_pdn.odb $(ENGINE_SDC) $(COMMON) flow/place.tcl \
+		flow/engine/settings.tcl FORCE
+	$(call stamp)
+$(ENGINE)/4_place.odb: $(ENGINE)/stamps/place
+	$(call openroad,bpd_engine,flow/place.tcl,$@,INPUT=$(ENGINE)/3_pdn.odb SDC=$(ENGINE_SDC) SETTINGS=flow/engine/settings.tcl)
+
+# engine views for the top
+# Each corner is written in a session of its own, because with several
+# corners loaded every view gets the slow clock-to-output.
+$(ENGINE)/stamps/abstract: $(ENGINE)/4_place.odb $(ENGINE_SDC) $(COMMON) \
+		flow/engine/abstract.tcl FORCE
+	$(call stamp)
+$(ENGINE_VIEWS) &: $(ENGINE)/stamps/abstract
+	$(call openroad,bpd_engine,flow/engine/abstract.tcl,$(ENGINE)/bpd_engine_ss.lib,\
+	  INPUT=$(ENGINE)/4_place.odb SDC=$(ENGINE_SDC) CORNERS=ss LEF=$(ENGINE)/bpd_engine.lef)
+	$(call openroad,bpd_engine,flow/engine/abstract.tcl,$(ENGINE)/bpd_engine_tt.lib,\
+	  INPUT=$(ENGINE)/4_place.odb SDC=$(ENGINE_SDC) CORNERS=tt)
+	$(call openroad,bpd_engine,flow/engine/abstract.tcl,$(ENGINE)/bpd_engine_ff.lib,\
+	  INPUT=$(ENGINE)/4_place.odb SDC=$(ENGINE_SDC) CORNERS=ff)
+
+# top
+$(TOP)/stamps/floorplan: $(TOP_NETLIST) $(TOP_SDC) $(SCAN_SWAP) $(COMMON) \
+		$(ENGINE_VIEWS) flow/top/floorplan.tcl FORCE
+	$(call stamp)
+$(TOP)/2_floorplan.odb: $(TOP)/stamps/floorplan
+	$(call openroad,longan_bpd,flow/top/floorplan.tcl,$@,\
+	  NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) SCAN_SWAP=$(SCAN_SWAP) ENGINE_VIEWS=$(ENGINE))
+
+$(TOP)/stamps/pdn: $(TOP)/2_floorplan.odb flow/top/pdn.tcl flow/bumps/longan_bpd.csv \
+		flow/platform.tcl FORCE
+	$(call stamp)
+$(TOP)/3_pdn.odb: $(TOP)/stamps/pdn
+	$(call openroad,longan_bpd,flow/top/pdn.tcl,$@,INPUT=$(TOP)/2_floorplan.odb BUMPS=flow/bumps/longan_bpd.csv)
+
+$(TOP)/stamps/place: $(TOP)/3_pdn.odb $(TOP_SDC) $(COMMON) $(ENGINE_VIEWS) flow/place.tcl \
+		flow/top/settings.tcl FORCE
+	$(call stamp)
+$(TOP)/4_place.odb: $(TOP)/stamps/place
+	$(call openroad,longan_bpd,flow/place.tcl,$@,\
+	  INPUT=$(TOP)/3_pdn.odb SDC=$(TOP_SDC) SETTINGS=flow/top/settings.tcl ENGINE_VIEWS=$(ENGINE))
+
+# bump map
+# The map is committed. It is written again only on request, and the top's
+# grid stage stops if it no longer fits the die.
+TOP_DIE := 367.2 183.6
+bumps:
+	$(PYTHON) flow/bumps/bump_map.py --width $(word 1,$(TOP_DIE)) --height $(word 2,$(TOP_DIE)) \
+	  --output flow/bumps/longan_bpd.csv
+
+# floorplan and scan targets
+check-floorplan: $(ENGINE)/4_place.odb
+	LEVEL=bpd_engine DATABASE=$< SETTINGS=flow/engine/settings.tcl \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# The bad case must fail with the findings listed in its expect file.
+check-floorplan-bad: $(ENGINE)/4_place.odb
+	@mkdir -p $(ENGINE)/bad
+	DATABASE=$< OUTPUT=$(ENGINE)/bad/4_place.odb \
+	  $(OPENROAD) -no_init -no_splash -exit tests/cases/floorplan_bad/edit.tcl
+	! LEVEL=bpd_engine DATABASE=$(ENGINE)/bad/4_place.odb SETTINGS=flow/engine/settings.tcl \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	  > $(ENGINE)/bad/check.log 2>&1
+	@while read -r finding; do \
+	  grep -qF "$$finding" $(ENGINE)/bad/check.log || { echo "missing finding: $$finding"; exit 1; }; \
+	done < tests/cases/floorplan_bad/expect.txt
+	@echo "check_floorplan rejected the bad case as expected"
+
+check-floorplan-top: $(TOP)/4_place.odb
+	LEVEL=longan_bpd DATABASE=$< SETTINGS=flow/top/settings.tcl \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# continuous integration
+# The engine runs through placement, whose stages stop on an unconstrained
+# endpoint, a constraint that matches nothing or an unconnected supply. The
+# top is judged early on its netlist, since CI does not place it.
+ci: ci-signoff ci-flow ci-early
+
+ci-signoff:
+	signoff run signoff/bpd_engine.toml --only lock,design,bench
+	signoff run signoff/longan_bpd.toml --only lock,design,bench
+
+ci-flow: check-floorplan check-floorplan-bad
+
+ci-early: $(ENGINE)/4_place.odb $(TOP_NETLIST)
+	signoff run signoff/bpd_engine.toml --early $(ENGINE)/4_place.odb
+	signoff run signoff/longan_bpd.toml --early $(TOP_NETLIST)
+
+images: $(ENGINE)/4_place.odb $(TOP)/4_place.odb
+	scripts/layout_image $(ENGINE)/4_place.odb $(ENGINE)/reports/place.png
+	scripts/layout_image $(TOP)/4_place.odb $(TOP)/reports/place.png --lef $(ENGINE)/bpd_engine.lef
+
+FORCE:
