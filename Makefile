@@ -6,6 +6,7 @@ SHELL := /bin/bash
 .NOTPARALLEL:
 
 include flow/synth.mk
+include scripts/checks.mk
 
 ENGINE := build/bpd_engine
 TOP := build/longan_bpd
@@ -134,17 +135,21 @@ check-floorplan-top: $(TOP)/4_place.odb
 # The engine runs through placement, whose stages stop on an unconstrained
 # endpoint, a constraint that matches nothing or an unconnected supply. The
 # top is judged early on its netlist, since CI does not place it.
-ci: ci-signoff ci-flow ci-early
+SIGNOFF_JOBS ?= 12
+
+ci: ci-signoff ci-flow ci-early ci-checks
 
 ci-signoff:
-	signoff run signoff/bpd_engine.toml --only lock,design,bench
-	signoff run signoff/longan_bpd.toml --only lock,design,bench
+	signoff run signoff/bpd_engine.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/ci/bpd_engine
+	signoff run signoff/longan_bpd.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/ci/longan_bpd
+
+ci-checks: fourstate fourstate-bad slvt slvt-bad
 
 ci-flow: check-floorplan check-floorplan-bad
 
 ci-early: $(ENGINE)/4_place.odb $(TOP_NETLIST)
-	signoff run signoff/bpd_engine.toml --early $(ENGINE)/4_place.odb
-	signoff run signoff/longan_bpd.toml --early $(TOP_NETLIST)
+	signoff run signoff/bpd_engine.toml -j $(SIGNOFF_JOBS) --early $(ENGINE)/4_place.odb --out build/ci/bpd_engine.early
+	signoff run signoff/longan_bpd.toml -j $(SIGNOFF_JOBS) --early $(TOP_NETLIST) --out build/ci/longan_bpd.early
 
 images: $(ENGINE)/4_place.odb $(TOP)/4_place.odb
 	scripts/layout_image $(ENGINE)/4_place.odb $(ENGINE)/reports/place.png

@@ -1,4 +1,4 @@
-include = "signoff/longan_bpd.limits.toml"
+include = ["signoff/longan_bpd.limits.toml", "signoff/longan_bpd.sources.toml"]
 design = "design.json"
 
 [files]
@@ -111,3 +111,8 @@ reason = "IEEE 1149.1 resets the TAP controller and its update stages asynchrono
 [[fault]]
 patch = "tests/faults/bist_stuck_bit.patch"
 fails = "bench:run/test=bist"
+
+# the bump feed points follow the committed bump map and the grid
+[[rebuilt]]
+committed = "signoff/longan_bpd.sources.toml"
+built = "build/longan_bpd/power_sources.toml"
