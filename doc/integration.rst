@@ -1,7 +1,7 @@
 Longan-BPD integration
 ======================
 
-longan_bpd is delivered as one hardened block of 346 x 174 um in ASAP7, with
+longan_bpd is delivered as one hardened block of 367.2 x 183.6 um in ASAP7, with
 bumps over its whole area and no I/O cells. It contains four copies of the
 hardened bpd_engine. The ports, formats and reset outcomes are specified in
 :doc:`interface`, and the floorplan, grid and timing budgets in

@@ -644,9 +644,9 @@ Floorplan
 
 The floorplan follows the data flow. The stream enters on the west, the
 window buffer and distribution sit on a horizontal spine between the two
-engine rows, and the output leaves on the east. The sizes below are the first
-estimate. The first synthesis replaces them, and the outline is fixed at RTL
-freeze.
+engine rows, and the output leaves on the east. The sizes below are derived
+from the first synthesis with scan flops (flow/engine/floorplan.tcl and
+flow/top/floorplan.tcl set them). The outline is fixed at RTL freeze.
 
 Engine outline
 ~~~~~~~~~~~~~~
@@ -667,34 +667,36 @@ Engine outline
      - 16.72 x 42.0
      - 702.2
 
-An engine holds 2,200 um2 of macros (7 x 234.1 + 2 x 280.9). Its 24,000 cells
-at an assumed average of 0.14 um2 take 3,360 um2, so at 54% utilization
-(cells and macros over the core) the engine needs about 10,300 um2.
+An engine holds 2,200 um2 of macros (7 x 234.1 + 2 x 280.9). The first
+scan netlist of the engine took 4,335 um2 of cells, so at 54% utilization
+(cells and macros over the core) the engine needs a core of about 12,100 um2.
 
 The die must be about 2:1. With two engine columns of width W and a 10 um
-channel, two engine rows of height H and a 46 um spine, and a 2 um margin at
-each die edge, the die is (2W + 14) by (2H + 50) um. A 2:1 ratio gives
-W = 2H + 43, and W * H = 10,300 um2 then gives H = 61.8 um. The engine
-outline is 166 x 62 um (10,292 um2, 54.0%).
+channel, and two engine rows of height H around a 46 um spine, a 2:1 die
+gives W = 2H + 41. With W * H = 12,100 um2 the engine is 178.416 x 68.58 um
+(254 rows of 0.27 um, and a width that is a multiple of 0.432 um so that the
+site, M3 and M5 grids repeat in every copy). The core is one row short of
+the outline at the north and south edges.
 
-Inside the engine the nine macros stand in a row along the outer long edge,
-mirrored in pairs so that their pin edges face a shared pin channel. The row
-is 75.2 um of macro width (9 x 8.36 um) and 33.6 um tall, which leaves about
-28 um of height above it and about 90 um of the edge for pin channels and
-cells. The rotators and write-back sit directly above the macro row, the six
-check-node units side by side above them, and the load, commit, control, BIST
-interface and port registers along the spine edge. All engine pins are on the
-spine-facing edge, with clk_core at its middle.
+Inside the engine the nine macros stand in a row along the outer long edge
+in four mirrored pairs and one single, so that their pin edges face five
+shared pin channels of 19.3 um. The pairs sit back to back with a 1.08 um
+halo. The rotators and write-back sit directly above the macro row, the six
+check-node units above them, and the load, commit, control, BIST interface
+and port registers along the spine edge. All 121 engine pins are on M5 on
+the spine-facing edge in data-flow order (window load and configuration to
+the west, commit, status, BIST and scan to the east), with clk_core at its
+middle.
 
 Die and spine
 ~~~~~~~~~~~~~
 
-The spine height is set by the 42 um window-buffer macros, which with a 2 um
-keep-out above and below give 46 um. The die is then 2 x 166 + 10 + 4 = 346
-um wide and 2 x 62 + 46 + 4 = 174 um tall (ratio 1.99). The spine holds the
-top's 14,000 cells (about 1,960 um2 by the same average) and its two macros
-(1,404 um2) in 342 x 46 um, about 21% utilized, which leaves room for the
-``win_``, ``cmt_`` and ``bist_`` buses to the four engines.
+The spine height is set by the 42 um window-buffer macros with 2.2 um above
+and below, so 46.44 um. The channel is 10.368 um, the nearest step of
+0.432 um above 10 um and inside the 12 um limit. The die is then
+2 x 178.416 + 10.368 = 367.2 um wide and 2 x 68.58 + 46.44 = 183.6 um tall
+(ratio 2.0). The engines stand flush with the die edges, so the top's own
+rows lie in the spine and the channel only.
 
 .. list-table::
    :header-rows: 1
@@ -704,45 +706,44 @@ top's 14,000 cells (about 1,960 um2 by the same average) and its two macros
      - y (um)
      - Content
    * - Lower-left engine, R0
-     - 2 to 168
-     - 2 to 64
+     - 0 to 178.416
+     - 0 to 68.58
      - u_engine0
    * - Lower-right engine, R0
-     - 178 to 344
-     - 2 to 64
+     - 188.784 to 367.2
+     - 0 to 68.58
      - u_engine1
    * - Spine, west end
-     - from 2
-     - 64 to 110
+     - from 0
+     - 68.58 to 115.02
      - input synchronizer, parser, TAP, BIST controller, window buffer
    * - Spine, middle
-     - around 173
-     - 64 to 110
+     - around 183.6
+     - 68.58 to 115.02
      - distribution, configuration registers, clock root
    * - Spine, east end
-     - to 344
-     - 64 to 110
+     - to 367.2
+     - 68.58 to 115.02
      - frame accumulation, output registers
    * - Upper-left engine, MX
-     - 2 to 168
-     - 110 to 172
+     - 0 to 178.416
+     - 115.02 to 183.6
      - u_engine2
    * - Upper-right engine, MX
-     - 178 to 344
-     - 110 to 172
+     - 188.784 to 367.2
+     - 115.02 to 183.6
      - u_engine3
    * - Channel, lower
-     - 168 to 178
-     - 2 to 64
+     - 178.416 to 188.784
+     - 0 to 68.58
      - clock trunk and core reset from the south pins
    * - Channel, upper
-     - 168 to 178
-     - 110 to 172
+     - 178.416 to 188.784
+     - 115.02 to 183.6
      - top routing
 
 The lower engines are placed R0 with their pins north, and the upper engines
-MX with their pins south, so that all four pin edges face the spine. The
-channel between left and right engines is 10 um, 2 um inside the 12 um limit.
+MX with their pins south, so that all four pin edges face the spine.
 Partitions route M1 to M6 and the top M1 to M7. M8 and M9 carry power.
 
 Power grid
@@ -751,16 +752,16 @@ Power grid
 Bump array
 ~~~~~~~~~~
 
-Bumps at 50 um pitch cover the die in a VDD and VSS checkerboard. On 346 x
-174 um that gives 7 columns and 4 rows (28 bumps, 14 per net), centred with
-23 um margins east and west and 12 um north and south. Columns are at x = 23,
-73 and onward to 323, rows at y = 12, 62, 112 and 162, and bump (column c,
-row r) is VDD when c + r is even. The bump map is generated from the outline
-and committed with its generator.
+Bumps at 50 um pitch cover the die in a VDD and VSS checkerboard. On 367.2 x
+183.6 um that gives 7 columns and 4 rows (28 bumps, 14 a net) with 16 um pads.
+Columns are at x = 33.6, 83.6 and onward to 333.6, rows at y = 16.8, 66.8,
+116.8 and 166.8, and bump (column c, row r) is VDD when c + r is even. The
+bump map is written by flow/bumps/bump_map.py from the die size and
+committed with it.
 
-Column 3 (x = 173) falls on the channel and no bump row falls on the spine, so
-each engine is fed by three columns and two rows. Seen in the engine's
-coordinates, the four placements differ in bump offset and polarity:
+Column 3 (x = 183.6) falls on the channel and no bump row falls on the spine,
+so each engine is fed by three columns and two rows. Seen in the engine's
+own coordinates, the four placements differ in bump offset and polarity:
 
 .. list-table::
    :header-rows: 1
@@ -770,21 +771,21 @@ coordinates, the four placements differ in bump offset and polarity:
      - Bump y in the engine (um)
      - VDD bumps at (x, y)
    * - Lower left, R0
-     - 21, 71, 121
-     - 10, 60
-     - (21, 10), (121, 10), (71, 60)
+     - 33.6, 83.6, 133.6
+     - 16.8, 66.8
+     - (33.6, 16.8), (133.6, 16.8), (83.6, 66.8)
    * - Lower right, R0
-     - 45, 95, 145
-     - 10, 60
-     - (45, 10), (145, 10), (95, 60)
+     - 44.8, 94.8, 144.8
+     - 16.8, 66.8
+     - (44.8, 16.8), (144.8, 16.8), (94.8, 66.8)
    * - Upper left, MX
-     - 21, 71, 121
-     - 10, 60
-     - (71, 10), (21, 60), (121, 60)
+     - 33.6, 83.6, 133.6
+     - 16.8, 66.8
+     - (33.6, 66.8), (133.6, 66.8), (83.6, 16.8)
    * - Upper right, MX
-     - 45, 95, 145
-     - 10, 60
-     - (95, 10), (45, 60), (145, 60)
+     - 44.8, 94.8, 144.8
+     - 16.8, 66.8
+     - (44.8, 66.8), (144.8, 66.8), (94.8, 16.8)
 
 Grid
 ~~~~
@@ -795,17 +796,22 @@ Grid
    * - Level
      - Layers
    * - Top
-     - M9 vertical straps of at least 4 um per net through each bump column,
-       several 2 um M8 straps per net along each bump row, M7 vertical
-       straps over the engines and the spine
-   * - Spine
-     - M1 and M2 rails, M5 and M6 straps joined to M7
+     - M9 straps of 8 um a net through each bump column, four pairs of 2 um
+       M8 straps a net along each bump row (12.5 um pitch), M7 straps of
+       0.544 um every 5.4 um over the engines and the spine
+   * - Spine and channel
+     - M1 and M2 rails, M5 and M6 straps as in the engine, joined to M7
    * - Engine
-     - M1 and M2 rails, M5 vertical straps that also reach the macros' M4
-       pins, M6 horizontal straps as block pins
+     - M1 and M2 rails, M5 vertical straps of 0.12 um every 10.8 um, two
+       more a net over each macro to reach its M4 stripes, and M6 horizontal
+       straps of 0.288 um every 5.4 um that are the block's power pins
 
-The engine strap pitch leaves the M5 and M6 tracks that the posterior buses
-need over the macro row.
+The engine's M5 pitch of 10.8 um takes 2 of every 45 M5 tracks, which leaves
+the tracks that the posterior buses need over the macro row. The vias
+between M6 and M7 and between M8 and M9 are placed at a cut pitch wider
+than the tool's default, because the default breaks the via spacing rules.
+Sign-off feeds the top grid at five points on each bump's own M9 strap under
+its pad (signoff/longan_bpd.sources.toml, written by the grid stage).
 
 IR-drop budget
 ~~~~~~~~~~~~~~

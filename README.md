@@ -1,0 +1,61 @@
+# Longan-BPD
+
+Longan-BPD is a soft-syndrome belief-propagation decoder for two [[144,12,12]] bivariate-bicycle code blocks in a quantum-memory readout controller. A syndrome round of 288 six-bit likelihoods arrives every 1.0 us over a 64-bit AXI4-Stream on an asynchronous 250 MHz clock. Four engines, one for each block and check type, run layered normalized min-sum on a sliding window of six rounds and commit three rounds every 3,000 core cycles. The top level accumulates the Pauli-frame updates and sends them over a 32-bit AXI4-Stream on the 1.0 GHz core clock. The design is built in ASAP7 in two levels: the engine partition `bpd_engine`, hardened once and placed four times, and the top `longan_bpd` with the input FIFO, packet parser, window buffer, TAP and memory BIST.
+
+![Placed engine partition](runs/bpd_engine_place.png)
+
+The design is **not signed off**. The trial netlist of both levels is placed on its designed floorplan and meets setup at the slow corner after placement. Clock tree, routing, GDS and the full sign-off run are the open work listed below.
+
+## Targets and results
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Slide time at maximum noise (bench_slide_cycles) | at most 3,000 cycles | 1,958 cycles | bench +test=workload, RUNCOMMIT |
+| Bench runs, top level and engine | all pass | 10 of 10 at both levels | `signoff run --only design,bench`, RUNCOMMIT |
+| Mutants caught | 26 of 30, 14 of 20 in control | MUTANTS | `signoff run --only mutants`, RUNCOMMIT |
+| Engine cells | about 24,000 (ceiling 48,000) | 26,887 after synthesis | `make synth-engine` |
+| Top's own cells | about 14,000 (ceiling 28,000) | 9,406 after synthesis | `make synth-top` |
+| Whole design | about 110,000 cells, 38 macros | 116,954 cells, 38 macros | synthesis, engine counted four times |
+| SLVT share | at most 32% | 0.0% (synthesis netlists) | `make slvt` |
+| Setup slack after placement, SS, func | within 5% of 1.0 ns | engine +151.9 ps, top +191.2 ps | `make place`, runs/ |
+| Engine utilization | 54% | 52.4% placed | `make check-floorplan` |
+| Static IR drop, 3% per rail at 1.25 times peak | engine 0.7%, top 1.7% at peak | not measured | open |
+| Standard-cell idle power | at most 15% of full load | not measured | open |
+| Timing closed in func, shift and bist at SS and FF | all modes | not measured after routing | open |
+| Memory BIST of 38 macros through the TAP | passes on the final netlist | passes on RTL | bench +test=bist |
+| No unknown control output after reset | four-state run | passes on RTL and synthesis netlists | `make fourstate fourstate-gates` |
+
+The measured figures come from the commit named in each run record under `runs/`. Every SRAM timing and power figure rests on the kit's typical-only register-file views and is an estimate.
+
+## Building
+
+The repository needs the installed tools of the ASAP7 machine image: Yosys (with `read_slang`), OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 and the sign-off command `signoff`, which is the project's sign-off and is not part of the repository. The ASAP7 platform is read where it is installed (`$FLOW_HOME/platforms/asap7`). `build/` holds every output and starts empty in a clean checkout.
+
+| Command | Result |
+|---|---|
+| `make ci` | the test command: bench, mutants, the engine through placement with the floorplan check, early sign-off at both levels, the four-state and SLVT checks |
+| `make synth` | synthesized netlists of both levels |
+| `make place` | both levels through placement |
+| `make abstract` | engine LEF and Liberty for SS, TT and FF |
+| `python3 model/gen_cases.py` | regenerates the bench's test vectors in `tests/cases/` |
+
+CI (`.ci/run`) runs `make ci`.
+
+## Layout of the repository
+
+| Folder | Content |
+|---|---|
+| `rtl/` | SystemVerilog of the engine (`rtl/engine`), the top (`rtl/top`) and the wrappers of macros, clock gates and synchronizers (`rtl/lib`) |
+| `models/` | simulation models of the three macros |
+| `model/` | Python reference model and the generator of the test vectors |
+| `tb/` | self-checking top-level testbench |
+| `constraints/` | SDC of both levels for the modes func, shift and bist |
+| `flow/` | Yosys and OpenROAD scripts, one a stage, and the bump map |
+| `signoff/` | sign-off configurations, locked limits and the list of open items |
+| `scripts/` | the project's own checks (floorplan, four-state, SLVT) |
+| `doc/` | specification, interface, integration notes and the design review |
+| `runs/` | run table, run records and layout pictures |
+
+## Open items
+
+Open items are listed with their figures in `signoff/pending`. OPENITEMS
