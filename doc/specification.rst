@@ -806,8 +806,9 @@ Grid
        more a net over each macro to reach its M4 stripes, and M6 horizontal
        straps of 0.288 um every 5.4 um that are the block's power pins
 
-The engine's M5 pitch of 10.8 um takes 2 of every 45 M5 tracks, which leaves
-the tracks that the posterior buses need over the macro row. The vias
+The engine's M5 straps (one 0.12 um strap a net every 10.8 um) block about
+7 of the 225 M5 tracks of 48 nm in each pitch, which leaves the tracks that
+the posterior buses need over the macro row. The vias
 between M6 and M7 and between M8 and M9 are placed at a cut pitch wider
 than the tool's default, because the default breaks the via spacing rules.
 Sign-off feeds the top grid at five points on each bump's own M9 strap under
