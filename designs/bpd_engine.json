@@ -30,7 +30,8 @@
       "+test=reset_length +seed=5",
       "+test=tap",
       "+test=bist",
-      "+test=directed"
+      "+test=directed",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

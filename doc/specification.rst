@@ -249,7 +249,8 @@ r0 to r0+2 (12 beats and the boundary update), then idle with win_ready high.
 The schedule fixes the engine's timing. With cmt_ready held high, the last
 commit beat follows the transfer of the last window word by a constant number
 of cycles plus the number of layers issued in the slide, so two slides that
-issue the same number of layers take the same time.
+issue the same number of layers take the same time. A slide that issues no
+layer has no pipeline to drain and is 8 cycles shorter than that sum.
 
 After a core reset, an initialization pass of 36 cycles runs before the first
 load with win_ready low. It writes rounds -3 to -1 with the data prior that

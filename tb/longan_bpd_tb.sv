@@ -13,6 +13,8 @@ module longan_bpd_tb;
   localparam int MAX_UPDATES = 512;
   localparam int MAX_SLIDE_LINES = 2048;
   localparam int MAX_SHOWN = 20;
+  localparam int MAX_SLIDES = 64;
+  localparam int MAX_TIMED = 1024;
   localparam int BIST_FLAGS = 38;
   localparam int ALL_ROUNDS = 1 << 20;
   localparam logic [31:0] IDCODE = 32'h1B9D_0001;
@@ -185,6 +187,7 @@ module longan_bpd_tb;
   logic [143:0] frame_lines [8];
   logic [39:0] slide_lines [MAX_SLIDE_LINES];
   int slide_line_count = 0;
+  int case_layers [MAX_SLIDES][ENGINES];
 
   task automatic load_case(input string name);
     string folder;
@@ -257,6 +260,12 @@ module longan_bpd_tb;
     slide_line_count = 0;
     while (slide_line_count < MAX_SLIDE_LINES && slide_lines[slide_line_count] !== '1)
       slide_line_count++;
+    for (int slide = 0; slide < MAX_SLIDES; slide++)
+      for (int engine = 0; engine < ENGINES; engine++)
+        case_layers[slide][engine] = -1;
+    for (int line = 0; line < slide_line_count; line++)
+      if (int'(slide_lines[line][39:32]) < MAX_SLIDES && int'(slide_lines[line][31:28]) < ENGINES)
+        case_layers[slide_lines[line][39:32]][slide_lines[line][31:28]] = int'(slide_lines[line][15:0]);
 
     if (stim_count == 0 || stim_count == MAX_BEATS || output_beats == 0 || output_beats % 6 != 0 || slide_line_count == 0)
       report_error($sformatf("case %s: vectors missing or malformed (%0d input beats, %0d output beats, %0d slide lines)",
@@ -279,6 +288,7 @@ module longan_bpd_tb;
   logic [31:0] got_head [ENGINES][MAX_UPDATES];
   logic [143:0] got_update [ENGINES][MAX_UPDATES];
   real got_start_ns [ENGINES][MAX_UPDATES];
+  real got_valid_ns [ENGINES][MAX_UPDATES];
   real got_end_ns [ENGINES][MAX_UPDATES];
   int got_count [ENGINES];
   int got_slides [ENGINES];
@@ -317,12 +327,197 @@ module longan_bpd_tb;
     end
   endfunction
 
-  function automatic void restart_outputs();
-    for (int engine = 0; engine < ENGINES; engine++) begin
-      got_count[engine] = 0;
-      got_slides[engine] = 0;
-      got_frame[engine] = '0;
+  // slide timing
+
+  // rounds accepted since the last core reset, which number the slides
+  real segment_round_ns [MAX_ROUNDS];
+  int segment_rounds = 0;
+  bit segment_timed = 1'b1;
+  string segment_case = "";
+
+  int timed_count = 0;
+  int timed_engine [MAX_TIMED];
+  int timed_slide [MAX_TIMED];
+  real timed_offset_ns [MAX_TIMED];
+  bit timed_idle [MAX_TIMED];
+  bit timed_clean [MAX_TIMED];
+  real timed_room_ns [MAX_TIMED][ENGINES];
+  string timed_case [MAX_TIMED];
+
+  function automatic void log_round(input real accepted_ns);
+    if (segment_rounds == 0)
+      segment_case = case_name;
+    else if (segment_case != case_name)
+      segment_timed = 1'b0;
+    if (segment_rounds < MAX_ROUNDS)
+      segment_round_ns[segment_rounds] = accepted_ns;
+    segment_rounds++;
+  endfunction
+
+  function automatic real slide_end_ns(input int engine, input int slide);
+    int slides_before;
+    slides_before = 0;
+    for (int packet = 0; packet < got_count[engine] && packet < MAX_UPDATES; packet++) begin
+      slides_before += int'(got_head[engine][packet][15:8]);
+      if (slide <= slides_before)
+        return got_end_ns[engine][packet];
     end
+    return -1.0;
+  endfunction
+
+  // A packet that became valid within two cycles of another packet's last beat may have waited for it.
+  function automatic bit packet_waited(input int engine, input int index);
+    real valid_ns;
+    valid_ns = got_valid_ns[engine][index];
+    for (int other = 0; other < ENGINES; other++)
+      for (int packet = 0; packet < got_count[other] && packet < MAX_UPDATES; packet++)
+        if (!(other == engine && packet == index) && got_end_ns[other][packet] < valid_ns + 0.01
+            && got_end_ns[other][packet] > valid_ns - 2.0 * core_period - 0.01)
+          return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // record every slide of the segment whose rounds and update are complete
+  function automatic void close_segment();
+    int slides_before;
+    int slides;
+    int layers;
+    real round_ns;
+    bit clean;
+    bit unstalled;
+
+    if (segment_timed && segment_rounds <= MAX_ROUNDS) begin
+      for (int engine = 0; engine < ENGINES; engine++) begin
+        slides_before = 0;
+        for (int packet = 0; packet < got_count[engine] && packet < MAX_UPDATES; packet++) begin
+          slides = int'(got_head[engine][packet][15:8]);
+          unstalled = got_start_ns[engine][packet] == got_valid_ns[engine][packet]
+                      && got_end_ns[engine][packet] - got_start_ns[engine][packet] < 5.01 * core_period;
+          for (int slide = slides_before + 1; slide <= slides_before + slides; slide++) begin
+            if (3 * slide + 2 >= segment_rounds || slide >= MAX_SLIDES || case_layers[slide][engine] < 0
+                || timed_count >= MAX_TIMED)
+              continue;
+            layers = case_layers[slide][engine];
+            round_ns = segment_round_ns[3 * slide + 2];
+
+            // clean: the engines were idle when the slide was complete, and the update went out at once
+            clean = slides == 1 && unstalled && !packet_waited(engine, packet);
+            for (int other = 0; other < ENGINES; other++) begin
+              timed_room_ns[timed_count][other] = 0.0;
+              if (slide >= 2 && (slide_end_ns(other, slide - 1) < 0.0 || slide_end_ns(other, slide - 1) > round_ns))
+                clean = 1'b0;
+              if (slide == 1 && case_layers[0][other] >= 0)
+                timed_room_ns[timed_count][other] = round_ns - segment_round_ns[2] - case_layers[0][other] * core_period;
+              else if (slide == 1)
+                clean = 1'b0;
+            end
+
+            timed_engine[timed_count] = engine;
+            timed_slide[timed_count] = slide;
+            timed_offset_ns[timed_count] = got_end_ns[engine][packet] - round_ns - layers * core_period;
+            timed_idle[timed_count] = layers == 0;
+            timed_clean[timed_count] = clean;
+            timed_case[timed_count] = segment_case;
+            timed_count++;
+          end
+          slides_before += slides;
+        end
+      end
+    end
+    segment_rounds = 0;
+    segment_timed = 1'b1;
+  endfunction
+
+  // The last update beat of a slide must follow the tlast of its third round by the engine's own
+  // constant plus the layers issued. Waits only add to it, so every slide is held to the lower bound.
+  // A slide that issues no layer has no drain, so it is calibrated on its own.
+  function automatic void check_slide_timing();
+    real constant_ns [ENGINES][2];
+    bit calibrated [ENGINES][2];
+    int compared [ENGINES];
+    int bounded [ENGINES];
+    bit clean;
+    int engine;
+    int idle;
+    real tolerance_ns;
+    string bound;
+
+    tolerance_ns = 1.5 * core_period;
+    for (engine = 0; engine < ENGINES; engine++) begin
+      compared[engine] = 0;
+      bounded[engine] = 0;
+      for (idle = 0; idle < 2; idle++) begin
+        calibrated[engine][idle] = 1'b0;
+        for (int record = 0; record < timed_count && !calibrated[engine][idle]; record++)
+          if (timed_engine[record] == engine && timed_idle[record] == idle && timed_clean[record] && timed_slide[record] >= 2) begin
+            constant_ns[engine][idle] = timed_offset_ns[record];
+            calibrated[engine][idle] = 1'b1;
+          end
+      end
+    end
+
+    for (int record = 0; record < timed_count; record++) begin
+      engine = timed_engine[record];
+      idle = timed_idle[record];
+      if (!calibrated[engine][idle])
+        continue;
+      clean = timed_clean[record];
+      if (timed_slide[record] == 1)
+        for (int other = 0; other < ENGINES; other++)
+          if (!calibrated[other][0] || constant_ns[other][0] > timed_room_ns[record][other])
+            clean = 1'b0;
+      bound = "";
+      if (!clean)
+        bound = " or more";
+      if (timed_offset_ns[record] < constant_ns[engine][idle] - tolerance_ns
+          || (clean && timed_offset_ns[record] > constant_ns[engine][idle] + tolerance_ns))
+        report_error($sformatf("case %s slide %0d engine %0d: update ends %0d cycles beyond its layers after the third round, expected %0d%s",
+                               timed_case[record], timed_slide[record], engine, $rtoi(timed_offset_ns[record] / core_period),
+                               $rtoi(constant_ns[engine][idle] / core_period), bound));
+      if (clean)
+        compared[engine]++;
+      else
+        bounded[engine]++;
+    end
+
+    for (engine = 0; engine < ENGINES; engine++)
+      if (calibrated[engine][0])
+        $display("slide timing, engine %0d: %0d cycles plus layers, %0d slides compared, %0d held to the bound", engine,
+                 $rtoi(constant_ns[engine][0] / core_period), compared[engine], bounded[engine]);
+      else if (timed_count > 0)
+        $display("slide timing, engine %0d: no slide to calibrate from", engine);
+  endfunction
+
+  // A segment is closed in one process of its own, so that its records are taken before the
+  // received packets are cleared, and the large closing code is not inlined at every reset.
+  event segment_closing;
+  bit restart_pending = 1'b0;
+  bit untimed_pending = 1'b0;
+
+  initial begin
+    forever begin
+      @(segment_closing);
+      close_segment();
+      if (restart_pending)
+        for (int engine = 0; engine < ENGINES; engine++) begin
+          got_count[engine] = 0;
+          got_slides[engine] = 0;
+          got_frame[engine] = '0;
+        end
+      segment_timed = !untimed_pending;
+      restart_pending = 1'b0;
+      untimed_pending = 1'b0;
+    end
+  end
+
+  function automatic void restart_outputs();
+    restart_pending = 1'b1;
+    -> segment_closing;
+  endfunction
+
+  function automatic void end_timed_segment();
+    untimed_pending = 1'b1;
+    -> segment_closing;
   endfunction
 
   function automatic bit outputs_complete();
@@ -339,6 +534,8 @@ module longan_bpd_tb;
   logic [31:0] packet_head;
   logic [159:0] packet_body;
   real packet_start_ns;
+  real packet_valid_ns;
+  bit head_waiting = 1'b0;
   bit hold_pending = 1'b0;
   logic [31:0] hold_data;
   logic hold_last;
@@ -359,6 +556,7 @@ module longan_bpd_tb;
       got_head[engine][index] = packet_head;
       got_update[engine][index] = update;
       got_start_ns[engine][index] = packet_start_ns;
+      got_valid_ns[engine][index] = packet_valid_ns;
       got_end_ns[engine][index] = edge_ns;
     end
     got_count[engine]++;
@@ -381,6 +579,7 @@ module longan_bpd_tb;
 
   function automatic void take_beat(input logic [31:0] data, input logic last, input real edge_ns);
     if (beat_number == 0) begin
+      head_waiting = 1'b0;
       packet_head = data;
       packet_body = '0;
       packet_start_ns = edge_ns;
@@ -418,7 +617,12 @@ module longan_bpd_tb;
     if (!collect_on) begin
       beat_number = 0;
       hold_pending = 1'b0;
+      head_waiting = 1'b0;
       return;
+    end
+    if (beat_number == 0 && m_axis_tvalid === 1'b1 && !head_waiting) begin
+      head_waiting = 1'b1;
+      packet_valid_ns = edge_ns;
     end
     if (hold_pending && (m_axis_tvalid !== 1'b1 || m_axis_tdata !== hold_data || m_axis_tlast !== hold_last))
       report_error($sformatf("m_axis beat changed while stalled: expected valid 1 data %h last %b, observed valid %b data %h last %b",
@@ -537,8 +741,10 @@ module longan_bpd_tb;
           report_error($sformatf("case %s: input beat %0d was not taken", case_name, index));
         return;
       end
-      if (stim[index][64] && packet_round[beat_packet[index]] >= 0)
+      if (stim[index][64] && packet_round[beat_packet[index]] >= 0) begin
         round_end_ns[packet_round[beat_packet[index]]] = accepted_ns;
+        log_round(accepted_ns);
+      end
       source_next = index + 1;
     end
   endtask
@@ -556,6 +762,7 @@ module longan_bpd_tb;
     logic [1727:0] payload;
     bit accepted;
     real accepted_ns;
+    end_timed_segment();
     for (int round = 0; round < rounds; round++) begin
       for (int check = 0; check < 288; check++)
         payload[6 * check +: 6] = 6'(1 + random_below(31));
@@ -580,6 +787,8 @@ module longan_bpd_tb;
     real accepted_ns;
 
     sent = 0;
+    if (decodable)
+      end_timed_segment();
     while (sent < beats && !source_stop) begin
       kind = random_below(10);
       if (decodable && kind < 4) begin
@@ -826,6 +1035,83 @@ module longan_bpd_tb;
     tap_scan(1'b0, 32, {next_random(), next_random()}, captured, -1, 1'b0);
     if (captured[31:0] !== IDCODE)
       report_error($sformatf("%s: IDCODE expected %h, observed %h", label, IDCODE, captured[31:0]));
+  endtask
+
+  // random TMS walk through every transition, with tdo predicted in each cycle
+  task automatic tap_walk(input logic [39:0] status);
+    bit covered [16][2];
+    int missing;
+    int steps;
+    int state;
+    logic [3:0] instruction;
+    logic [3:0] ir_shift;
+    logic [63:0] dr_shift;
+    int dr_length;
+    bit tms_value;
+    bit tdi_value;
+    bit expected;
+    bit out_bit;
+
+    tap_to_idle();
+    instruction = tap_ir;
+    ir_shift = '0;
+    dr_shift = '0;
+    dr_length = 1;
+    for (state = 0; state < 16; state++)
+      covered[state] = '{1'b0, 1'b0};
+    missing = 32;
+    steps = 0;
+    while ((missing > 0 || steps < 400) && steps < 4000) begin
+      state = tap_state;
+      tms_value = random_below(8) < 3;
+      tdi_value = next_random() & 1;
+      // a 1 at Update-DR of MBIST_CTRL would start a run
+      if (state == SHIFT_DR && instruction == IR_MBIST_CTRL)
+        tdi_value = 1'b0;
+      expected = state == SHIFT_DR ? dr_shift[0] : state == SHIFT_IR ? ir_shift[0] : 1'b0;
+      tap_cycle(tms_value, tdi_value, out_bit);
+      if (out_bit != expected)
+        report_error($sformatf("TAP walk step %0d: tdo %b in state %0d with tms %b, expected %b", steps, out_bit, state, tms_value,
+                               expected));
+      if (!covered[state][tms_value])
+        missing--;
+      covered[state][tms_value] = 1'b1;
+
+      case (state)
+        CAPTURE_DR: begin
+          case (instruction)
+            IR_IDCODE: begin
+              dr_shift = {32'h0, IDCODE};
+              dr_length = 32;
+            end
+            IR_MBIST_STATUS: begin
+              dr_shift = {24'h0, status};
+              dr_length = 40;
+            end
+            default: begin
+              dr_shift = '0;
+              dr_length = 1;
+            end
+          endcase
+        end
+        SHIFT_DR: begin
+          dr_shift = dr_shift >> 1;
+          dr_shift[dr_length - 1] = tdi_value;
+        end
+        CAPTURE_IR: ir_shift = IR_CAPTURE;
+        SHIFT_IR: ir_shift = {tdi_value, ir_shift[3:1]};
+        default: ;
+      endcase
+      if (tap_state == UPDATE_IR)
+        instruction = ir_shift;
+      if (tap_state == TEST_LOGIC_RESET)
+        instruction = IR_IDCODE;
+      steps++;
+    end
+    tap_ir = instruction;
+    if (missing > 0)
+      report_error($sformatf("TAP walk left %0d transitions untried", missing));
+    $display("TAP walk: %0d cycles", steps);
   endtask
 
   task automatic tap_random_activity();
@@ -1114,6 +1400,88 @@ module longan_bpd_tb;
     run_loaded_case(1'b1, 10000.0);
   endtask
 
+  // With norm 0 every message is zero and no posterior moves, so a layer is good exactly when its six
+  // checks see even syndrome parity, and the layers issued follow from the stream alone.
+  logic [71:0] frozen_syndrome [MAX_ROUNDS];
+
+  function automatic int frozen_layers(input int slide, input int max_iter);
+    bit bad [6][12];
+    int round;
+    bit current;
+    bit previous;
+    int count;
+    int limit;
+    int position;
+    int row;
+
+    for (position = 0; position < 6; position++)
+      for (row = 0; row < 12; row++) begin
+        bad[position][row] = 1'b0;
+        round = 3 * slide - 3 + position;
+        for (int lane = 0; lane < 6; lane++) begin
+          current = round >= 0 && frozen_syndrome[round][6 * row + lane];
+          previous = position > 0 && round >= 1 && frozen_syndrome[round - 1][6 * row + lane];
+          if (current != previous)
+            bad[position][row] = 1'b1;
+        end
+      end
+
+    limit = 72 * max_iter;
+    count = 0;
+    for (int layer = 0; layer < limit; layer++) begin
+      position = layer % 6;
+      row = (layer / 6 + 6 * (position % 2)) % 12;
+      count = bad[position][row] ? 0 : count + 1;
+      if (count == 72)
+        return layer + 9 < limit ? layer + 9 : limit;
+    end
+    return limit;
+  endfunction
+
+  // one odd syndrome in row 3 of the newest round of every other slide, lane by lane
+  task automatic frozen_stream(input int rounds, input int max_iter);
+    int layers;
+    logic [1727:0] payload;
+    logic [5:0] magnitude;
+    bit accepted;
+    real accepted_ns;
+
+    case_name = $sformatf("norm_zero_max_iter_%0d", max_iter);
+    for (int round = 0; round < rounds; round++)
+      frozen_syndrome[round] = '0;
+    for (int lane = 0; lane < 6; lane++)
+      if (3 * (2 * lane + 1) + 2 < rounds)
+        frozen_syndrome[3 * (2 * lane + 1) + 2][6 * 3 + lane] = 1'b1;
+    for (int slide = 0; slide < MAX_SLIDES; slide++)
+      for (int engine = 0; engine < ENGINES; engine++)
+        case_layers[slide][engine] = -1;
+    for (int slide = 0; slide < rounds / 3; slide++) begin
+      layers = frozen_layers(slide, max_iter);
+      for (int engine = 0; engine < ENGINES; engine++)
+        case_layers[slide][engine] = layers;
+    end
+
+    expect_zero_updates(rounds / 3 - 1);
+    restart_outputs();
+    send_dummy();
+    offer_beat({4'h2, 32'h0, 4'hF, 8'h0, 3'h0, 5'd10, 2'h0, 6'(max_iter)}, 1'b1, 20000, accepted, accepted_ns);
+    for (int round = 0; round < rounds && accepted; round++) begin
+      for (int check = 0; check < 288; check++) begin
+        magnitude = 6'(1 + random_below(31));
+        payload[6 * check +: 6] = frozen_syndrome[round][check % 72] ? -magnitude : magnitude;
+      end
+      idle_in_cycles(40);
+      offer_beat({4'h1, 60'h0}, 1'b0, 20000, accepted, accepted_ns);
+      for (int beat = 0; beat < (ROUND_BEATS - 1) && accepted; beat++)
+        offer_beat(payload[64 * beat +: 64], beat == (ROUND_BEATS - 1) - 1, 20000, accepted, accepted_ns);
+      if (accepted)
+        log_round(accepted_ns);
+    end
+    if (!accepted)
+      report_error("norm 0 stream: a beat was not taken");
+    wait_outputs("norm 0 stream", 20000.0);
+  endtask
+
   task automatic test_directed();
     power_on_reset();
     load_case("early_stop_flip");
@@ -1121,6 +1489,12 @@ module longan_bpd_tb;
     full_reset();
     load_case("boundary_flip");
     run_loaded_case(1'b1, 10000.0);
+    full_reset();
+    frozen_stream(39, 2);
+
+    // with no layer issued from slide 0 on, every commit is the sign of the data prior
+    full_reset();
+    frozen_stream(9, 0);
   endtask
 
   bit pattern_stop = 1'b0;
@@ -1234,6 +1608,19 @@ module longan_bpd_tb;
         read_request(out_bit);
         if (out_bit !== 1'b0)
           report_error("MBIST_CTRL reads a raised request after reset");
+
+        // Pause-DR in the middle of BYPASS and MBIST_STATUS scans
+        tap_instruction(IR_BYPASS);
+        pattern = {next_random(), next_random()};
+        tap_scan(1'b0, 20, pattern, captured, 6, 1'b0);
+        if (captured[19:0] !== {pattern[18:0], 1'b0})
+          report_error($sformatf("BYPASS with Pause-DR: expected %h, observed %h", {pattern[18:0], 1'b0}, captured[19:0]));
+        tap_instruction(IR_MBIST_STATUS);
+        tap_scan(1'b0, 40, 64'h0, captured, 17, 1'b0);
+        if (captured[39:0] !== 40'h3)
+          report_error($sformatf("MBIST_STATUS with Pause-DR: expected %h, observed %h", 40'h3, captured[39:0]));
+
+        tap_walk(40'h3);
         check_idcode("IDCODE at the end");
       end
     join
@@ -1481,9 +1868,152 @@ module longan_bpd_tb;
     short_case("decoding after the last memory BIST run");
   endtask
 
+  // clk_in edges from a fall of rst_in_n until s_axis_tready is low, and from its rise until it is high
+  task automatic input_reset_edges(output int assert_edges, output int release_edges);
+    int waited;
+
+    waited = 0;
+    while (s_axis_tready !== 1'b1 && waited < 400) begin
+      in_cycles(1);
+      waited++;
+    end
+    if (s_axis_tready !== 1'b1)
+      report_error("s_axis_tready did not rise ahead of the input reset");
+
+    align_in();
+    rst_in_n = 1'b0;
+    assert_edges = -1;
+    #0.5;
+    if (s_axis_tready === 1'b0)
+      assert_edges = 0;
+    for (int edges = 1; edges <= 12; edges++) begin
+      @(posedge clk_in);
+      #1.0;
+      if (assert_edges < 0 && s_axis_tready === 1'b0)
+        assert_edges = edges;
+    end
+
+    rst_in_n = 1'b1;
+    release_edges = -1;
+    for (int edges = 1; edges <= 400 && release_edges < 0; edges++) begin
+      @(posedge clk_in);
+      #1.0;
+      if (s_axis_tready === 1'b1)
+        release_edges = edges;
+    end
+  endtask
+
+  // clk_core edges from a fall of rst_core_n until m_axis_tvalid is low, with an update packet held by m_axis_tready
+  task automatic core_reset_edges(output int assert_edges);
+    int waited;
+
+    expect_rounds(6);
+    m_axis_tready = 1'b0;
+    send_beats(0, packet_last[round_packet[5]], 1'b0);
+    waited = 0;
+    while (m_axis_tvalid !== 1'b1 && waited < 5000) begin
+      core_cycles(1);
+      waited++;
+    end
+    if (m_axis_tvalid !== 1'b1)
+      report_error("no update packet came ahead of the core reset");
+
+    align_core();
+    collect_on = 1'b0;
+    segment_timed = 1'b0;
+    rst_core_n = 1'b0;
+    assert_edges = -1;
+    #(0.1 * core_period);
+    if (m_axis_tvalid === 1'b0)
+      assert_edges = 0;
+    for (int edges = 1; edges <= 20; edges++) begin
+      @(posedge clk_core);
+      #(0.2 * core_period);
+      if (assert_edges < 0 && m_axis_tvalid === 1'b0)
+        assert_edges = edges;
+    end
+    rst_core_n = 1'b1;
+    m_axis_tready = 1'b1;
+    restart_outputs();
+    collect_on = 1'b1;
+  endtask
+
+  // Test mode takes each reset from its pin, so the two synchronizer edges drop out of every reset
+  // path and decoding is otherwise unchanged.
+  task automatic test_test_mode();
+    int in_assert [2];
+    int in_release [2];
+    int core_assert [2];
+
+    power_on_reset();
+    load_case("low_noise");
+    for (int mode = 0; mode < 2; mode++) begin
+      core_reset_edges(core_assert[mode]);
+      input_reset_edges(in_assert[mode], in_release[mode]);
+      $display("test_mode %0d: m_axis_tvalid low %0d clk_core edges into rst_core_n, s_axis_tready low %0d clk_in edges into rst_in_n and high %0d after it",
+               mode, core_assert[mode], in_assert[mode], in_release[mode]);
+
+      // the mode changes only while every reset is held
+      if (mode == 0) begin
+        fork
+          begin
+            align_core();
+            collect_on = 1'b0;
+            rst_core_n = 1'b0;
+          end
+          begin
+            align_in();
+            rst_in_n = 1'b0;
+          end
+          begin
+            align_tck_low();
+            trst_n = 1'b0;
+          end
+        join
+        core_cycles(40);
+        test_mode = 1'b1;
+        core_cycles(40);
+        tap_state = TEST_LOGIC_RESET;
+        tap_ir = IR_IDCODE;
+        power_on_reset();
+      end
+    end
+
+    if (in_assert[1] < 0 || in_assert[1] > 1 || core_assert[1] < 0 || core_assert[1] > 1)
+      report_error("test_mode: a reset took more than one clock edge from its pin");
+    if (in_assert[0] != in_assert[1] + 2)
+      report_error($sformatf("s_axis_tready fell %0d clk_in edges into rst_in_n, %0d in test_mode, expected two more", in_assert[0],
+                             in_assert[1]));
+    if (core_assert[0] != core_assert[1] + 2)
+      report_error($sformatf("m_axis_tvalid fell %0d clk_core edges into rst_core_n, %0d in test_mode, expected two more",
+                             core_assert[0], core_assert[1]));
+    if (in_release[0] < 0 || in_release[0] != in_release[1] + 2)
+      report_error($sformatf("s_axis_tready rose %0d clk_in edges after rst_in_n, %0d in test_mode, expected two more",
+                             in_release[0], in_release[1]));
+
+    // decoding in test mode
+    fork
+      run_loaded_case(1'b1, 10000.0);
+      check_idcode("IDCODE in test_mode");
+    join
+
+    // resets of minimum length from a random state
+    random_start(1'b1);
+    minimum_resets();
+    fork
+      short_case("short case after minimum resets in test_mode");
+      check_idcode("TAP access after minimum resets in test_mode");
+    join
+    random_start(1'b1);
+    core_reset(16);
+    short_case("short case after a minimum core reset in test_mode");
+  endtask
+
   // sequencer and watchdog
 
   task automatic finish_run();
+    close_segment();
+    check_slide_timing();
     errors += tdo_violations;
     if (errors == 0)
       $display("BENCH PASS");
@@ -1505,7 +2035,8 @@ module longan_bpd_tb;
       "backpressure": watchdog_ns = 120000.0;
       "resets":       watchdog_ns = 100000.0;
       "reset_length": watchdog_ns = 150000.0;
-      "tap":          watchdog_ns = 40000.0;
+      "tap":          watchdog_ns = 80000.0;
+      "test_mode":    watchdog_ns = 80000.0;
       "bist":         watchdog_ns = 100000.0;
       "directed":     watchdog_ns = 100000.0;
       default:        watchdog_ns = 1000.0;
@@ -1521,6 +2052,7 @@ module longan_bpd_tb;
       "tap":          test_tap();
       "bist":         test_bist();
       "directed":     test_directed();
+      "test_mode":    test_test_mode();
       default:        report_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
