@@ -10,14 +10,14 @@ The design is **not signed off**. The trial netlist of both levels is placed on 
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Slide time at maximum noise (bench_slide_cycles) | at most 3,000 cycles | 1,958 cycles | bench +test=workload, RUNCOMMIT |
-| Bench runs, top level and engine | all pass | 10 of 10 at both levels | `signoff run --only design,bench`, RUNCOMMIT |
-| Mutants caught | 26 of 30, 14 of 20 in control | MUTANTS | `signoff run --only mutants`, RUNCOMMIT |
+| Slide time at maximum noise (bench_slide_cycles) | at most 3,000 cycles | 1,958 cycles | bench +test=workload, commit bb80ed2 |
+| Bench runs, top level and engine | all pass | 11 of 11 at both levels | `signoff run --only design,bench`, commit bb80ed2 |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30 and 18 of 20; engine 93% and 90% | `signoff run --only mutants`, commit bb80ed2 |
 | Engine cells | about 24,000 (ceiling 48,000) | 26,887 after synthesis | `make synth-engine` |
 | Top's own cells | about 14,000 (ceiling 28,000) | 9,406 after synthesis | `make synth-top` |
 | Whole design | about 110,000 cells, 38 macros | 116,954 cells, 38 macros | synthesis, engine counted four times |
 | SLVT share | at most 32% | 0.0% (synthesis netlists) | `make slvt` |
-| Setup slack after placement, SS, func | within 5% of 1.0 ns | engine +151.9 ps, top +191.2 ps | `make place`, runs/ |
+| Setup slack after placement, SS, func | within 5% of 1.0 ns | engine +151.9 ps, top +154.7 ps with chains | `make place`, runs/place.rst |
 | Engine utilization | 54% | 52.4% placed | `make check-floorplan` |
 | Static IR drop, 3% per rail at 1.25 times peak | engine 0.7%, top 1.7% at peak | not measured | open |
 | Standard-cell idle power | at most 15% of full load | not measured | open |
