@@ -30,14 +30,14 @@ R11 to R14 from a second reading of the fixed plan. Every fix is part of
      - medium
      - Level request with acknowledge. A run starts only on a rising edge of
        the synchronized request seen low since the core's reset.
-     - reset runs (core, TAP) after a completed run, +test=bist
+     - +test=bist (each reset alone after a completed run, in traffic)
    * - R3
      - An engine reset with no window in flight leaves the gated flops at
        power-up values, and a random cmt_valid corrupts the frame.
      - medium
      - The engine reset forces the root clock gate open. Reset lengths cover
        one edge of every gated clock.
-     - four-state script, reset runs (minimum lengths, random start)
+     - four-state script, +test=reset_length
    * - R4
      - About 170 tck flops, the BIST crossings among them, are left out of
        full scan.
@@ -59,15 +59,15 @@ R11 to R14 from a second reading of the fixed plan. Every fix is part of
      - medium
      - A layer counts only with even parity and no changed hard decision,
        in-flight layers included.
-     - case early_stop_flip, model assertions
+     - +test=directed (case early_stop_flip), model assertions
    * - R7
      - The first window after a core reset reads unwritten round slots, and
        its commit XORs 144 random bits per engine into the frame.
      - medium
      - An initialization pass presets rounds -3 to -1 and the boundary, and
        the commit of slide 0 is suppressed.
-     - reset runs (core, random start, first commits zero), four-state
-       script
+     - +test=resets (first commits zero after a random start),
+       +test=reset_length, four-state script
    * - R8
      - A configuration packet in mid-window mixes two normalizations, or
        lowers max_iter below the running count.
@@ -95,21 +95,22 @@ R11 to R14 from a second reading of the fixed plan. Every fix is part of
      - high
      - A 72-bit boundary register, updated with the parity of each sent
        commit, feeds the window's first checks.
-     - case boundary_flip, model assertions
+     - +test=directed (case boundary_flip), model assertions
    * - R12
      - After a reset of one domain alone the parser stays inside a packet, and
        a payload beat can be taken as a header or a configuration packet.
      - medium
      - The parser discards through the first tlast after a reset of either
        domain, and the source sends a one-beat dummy packet.
-     - reset runs (input side, core) in mid-traffic
+     - +test=resets (case skip_round), +test=reset_length
    * - R13
      - A core reset while the BIST request is high leaves the request waiting
        for an acknowledge that never comes, and the handshake deadlocks.
      - medium
      - A request found high after a core reset is acknowledged with status
        aborted, and after a core reset the status reads done 1, aborted 1.
-     - +test=bist, reset runs (core)
+     - +test=bist (core reset around the request's update, request during
+       a core reset)
    * - R14
      - A configuration packet sent while a complete slide waits in the window
        buffer applies to that earlier slide, or applies in part.
@@ -117,6 +118,26 @@ R11 to R14 from a second reading of the fixed plan. Every fix is part of
      - The shadow set is written at tlast and copied into a snapshot per
        window-buffer half at the header of the slide's first round.
      - +test=config (config_midslide and config_stall)
+   * - R15
+     - The MBIST request loaded on the rising edge leaving Update-DR, so a
+       core reset that covered the falling edge in Update-DR still let the
+       core see a clean rising request and start a run.
+     - medium
+     - The instruction register and the request load on the falling edge in
+       Update-IR and Update-DR, as IEEE 1149.1 requires.
+     - +test=bist
+   * - R16
+     - After a BIST run the parser is halted, yet the input FIFO took 16 more
+       beats, which the source counts as delivered.
+     - low
+     - The FIFO is held as during a core reset from the start of a run, so
+       s_axis_tready stays low until the core reset that follows.
+     - +test=bist
+
+R15 and R16 were found by the testbench. Every bench run named above passes
+on the RTL (signoff run --only design,bench,mutants, commit bb80ed2). The
+sign-off timing, power and ir checks and the IR-per-placement and idle-power
+scripts have not been run yet, so R1, R5, R9 and R10 are not yet shown.
 
 The review also checked the bank map, the slot depths, forwarding within nine
 cycles, the slide length of about 1,907 of 3,000 cycles, the window-buffer
