@@ -15,16 +15,22 @@ TOP_NETLIST ?= $(TOP)/synth.v
 ENGINE_SDC ?= constraints/bpd_engine.sdc
 TOP_SDC ?= constraints/longan_bpd.sdc
 SCAN_SWAP ?= flow/scan/swap.tcl
+SCAN_STITCH ?= flow/scan/stitch.tcl
 OPENROAD ?= openroad
 PYTHON ?= python3
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: floorplan pdn place abstract engine top bumps images check-floorplan \
+.PHONY: floorplan pdn place cts grt route final abstract engine top bumps images check-floorplan \
 	check-floorplan-top check-floorplan-bad ci ci-signoff ci-flow ci-early FORCE
 
 floorplan: $(ENGINE)/2_floorplan.odb $(TOP)/2_floorplan.odb
 pdn: $(ENGINE)/3_pdn.odb $(TOP)/3_pdn.odb
 place: engine top
 engine: $(ENGINE)/4_place.odb
+cts: $(ENGINE)/5_cts.odb
+grt: $(ENGINE)/6_grt.odb
+route: $(ENGINE)/7_route.odb
+final: $(ENGINE)/final.gds
 top: $(TOP)/4_place.odb
 abstract: $(ENGINE)/bpd_engine.lef
 ENGINE_VIEWS := $(ENGINE)/bpd_engine.lef $(foreach corner,ss tt ff,$(ENGINE)/bpd_engine_$(corner).lib)
@@ -60,25 +66,57 @@ $(ENGINE)/stamps/pdn: $(ENGINE)/2_floorplan.odb flow/engine/pdn.tcl flow/platfor
 $(ENGINE)/3_pdn.odb: $(ENGINE)/stamps/pdn
 	$(call openroad,bpd_engine,flow/engine/pdn.tcl,$@,INPUT=$(ENGINE)/2_floorplan.odb)
 
-$(ENGINE)/stamps/place: $(ENGINE)/3_pdn.odb $(ENGINE_SDC) $(COMMON) flow/place.tcl \
+$(ENGINE)/stamps/place: $(ENGINE)/3_pdn.odb $(ENGINE_SDC) $(COMMON) flow/place.tcl $(SCAN_STITCH) \
 		flow/engine/settings.tcl FORCE
 	$(call stamp)
 $(ENGINE)/4_place.odb: $(ENGINE)/stamps/place
-	$(call openroad,bpd_engine,flow/place.tcl,$@,INPUT=$(ENGINE)/3_pdn.odb SDC=$(ENGINE_SDC) SETTINGS=flow/engine/settings.tcl)
+	$(call openroad,bpd_engine,flow/place.tcl,$@,\
+	  INPUT=$(ENGINE)/3_pdn.odb SDC=$(ENGINE_SDC) SETTINGS=flow/engine/settings.tcl SCAN_STITCH=$(SCAN_STITCH))
+
+$(ENGINE)/stamps/cts: $(ENGINE)/4_place.odb $(ENGINE_SDC) $(COMMON) flow/cts.tcl \
+		flow/engine/settings.tcl FORCE
+	$(call stamp)
+$(ENGINE)/5_cts.odb: $(ENGINE)/stamps/cts
+	$(call openroad,bpd_engine,flow/cts.tcl,$@,\
+	  INPUT=$(ENGINE)/4_place.odb SDC=$(ENGINE_SDC) SETTINGS=flow/engine/settings.tcl CORNERS="ss ff")
+
+$(ENGINE)/stamps/grt: $(ENGINE)/5_cts.odb $(ENGINE_SDC) $(COMMON) flow/global_route.tcl \
+		flow/engine/settings.tcl FORCE
+	$(call stamp)
+$(ENGINE)/6_grt.odb: $(ENGINE)/stamps/grt
+	$(call openroad,bpd_engine,flow/global_route.tcl,$@,\
+	  INPUT=$(ENGINE)/5_cts.odb SDC=$(ENGINE_SDC) SETTINGS=flow/engine/settings.tcl CORNERS="ss ff")
+
+$(ENGINE)/stamps/route: $(ENGINE)/6_grt.odb flow/route.tcl flow/engine/settings.tcl FORCE
+	$(call stamp)
+$(ENGINE)/7_route.odb: $(ENGINE)/stamps/route
+	$(call openroad,bpd_engine,flow/route.tcl,$@,INPUT=$(ENGINE)/6_grt.odb SETTINGS=flow/engine/settings.tcl)
+
+$(ENGINE)/stamps/final: $(ENGINE)/7_route.odb $(ENGINE_SDC) $(COMMON) flow/final.tcl FORCE
+	$(call stamp)
+$(ENGINE)/final.odb $(ENGINE)/final.def $(ENGINE)/final.v $(ENGINE)/final.spef &: $(ENGINE)/stamps/final
+	$(call openroad,bpd_engine,flow/final.tcl,$(ENGINE)/final.odb,\
+	  INPUT=$(ENGINE)/7_route.odb SDC=$(ENGINE_SDC) CORNERS="ss ff")
+
+# The register files ship no layout and stay empty cells in the GDS.
+MACRO_LEFS := $(foreach macro,fakeregfile_64x64 fakeregfile_128x64,--lef $(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+$(ENGINE)/final.gds: $(ENGINE)/final.def flow/gds.py
+	$(KLAYOUT_PYTHON) flow/gds.py $< $@ --top bpd_engine $(MACRO_LEFS) --allow-empty 'fakeregfile_.*' \
+	  2>&1 | tee $(ENGINE)/logs/gds.log
 
 # engine views for the top
 # Each corner is written in a session of its own, because with several
 # corners loaded every view gets the slow clock-to-output.
-$(ENGINE)/stamps/abstract: $(ENGINE)/4_place.odb $(ENGINE_SDC) $(COMMON) \
+$(ENGINE)/stamps/abstract: $(ENGINE)/final.odb $(ENGINE)/final.spef $(ENGINE_SDC) $(COMMON) \
 		flow/engine/abstract.tcl FORCE
 	$(call stamp)
 $(ENGINE_VIEWS) &: $(ENGINE)/stamps/abstract
 	$(call openroad,bpd_engine,flow/engine/abstract.tcl,$(ENGINE)/bpd_engine_ss.lib,\
-	  INPUT=$(ENGINE)/4_place.odb SDC=$(ENGINE_SDC) CORNERS=ss LEF=$(ENGINE)/bpd_engine.lef)
+	  INPUT=$(ENGINE)/final.odb SPEF=$(ENGINE)/final.spef SDC=$(ENGINE_SDC) CORNERS=ss LEF=$(ENGINE)/bpd_engine.lef)
 	$(call openroad,bpd_engine,flow/engine/abstract.tcl,$(ENGINE)/bpd_engine_tt.lib,\
-	  INPUT=$(ENGINE)/4_place.odb SDC=$(ENGINE_SDC) CORNERS=tt)
+	  INPUT=$(ENGINE)/final.odb SPEF=$(ENGINE)/final.spef SDC=$(ENGINE_SDC) CORNERS=tt)
 	$(call openroad,bpd_engine,flow/engine/abstract.tcl,$(ENGINE)/bpd_engine_ff.lib,\
-	  INPUT=$(ENGINE)/4_place.odb SDC=$(ENGINE_SDC) CORNERS=ff)
+	  INPUT=$(ENGINE)/final.odb SPEF=$(ENGINE)/final.spef SDC=$(ENGINE_SDC) CORNERS=ff)
 
 # top
 $(TOP)/stamps/floorplan: $(TOP_NETLIST) $(TOP_SDC) $(SCAN_SWAP) $(COMMON) \
@@ -94,12 +132,13 @@ $(TOP)/stamps/pdn: $(TOP)/2_floorplan.odb flow/top/pdn.tcl flow/bumps/longan_bpd
 $(TOP)/3_pdn.odb: $(TOP)/stamps/pdn
 	$(call openroad,longan_bpd,flow/top/pdn.tcl,$@,INPUT=$(TOP)/2_floorplan.odb BUMPS=flow/bumps/longan_bpd.csv)
 
-$(TOP)/stamps/place: $(TOP)/3_pdn.odb $(TOP_SDC) $(COMMON) $(ENGINE_VIEWS) flow/place.tcl \
+$(TOP)/stamps/place: $(TOP)/3_pdn.odb $(TOP_SDC) $(COMMON) $(ENGINE_VIEWS) flow/place.tcl $(SCAN_STITCH) \
 		flow/top/settings.tcl FORCE
 	$(call stamp)
 $(TOP)/4_place.odb: $(TOP)/stamps/place
 	$(call openroad,longan_bpd,flow/place.tcl,$@,\
-	  INPUT=$(TOP)/3_pdn.odb SDC=$(TOP_SDC) SETTINGS=flow/top/settings.tcl ENGINE_VIEWS=$(ENGINE))
+	  INPUT=$(TOP)/3_pdn.odb SDC=$(TOP_SDC) SETTINGS=flow/top/settings.tcl ENGINE_VIEWS=$(ENGINE) \
+	  SCAN_STITCH=$(SCAN_STITCH))
 
 # bump map
 # The map is committed. It is written again only on request, and the top's

@@ -10,6 +10,11 @@ set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 # global placement
 global_placement -density $place_density -timing_driven
 
+# scan chains
+# Chains are stitched by location once the flops have their global places,
+# so that repair and legalization see the final scan nets.
+source $::env(SCAN_STITCH)
+
 # electrical repair and legalization
 estimate_parasitics -placement
 repair_design

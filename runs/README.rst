@@ -1,0 +1,80 @@
+Runs
+====
+
+Every run below was made with ``make`` from the repository root, with OpenROAD pinned to 8 threads. Slack is in
+picoseconds at SS unless a corner is named, and hold is the worst of SS and FF. Area is standard-cell area without
+fill. The register files have a typical view only, so every path that starts or ends at one is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - place
+     - bpd_engine
+     - placement, chains stitched
+     - +151.9 (func)
+     - 0
+     - not repaired
+     - 0
+     - not routed
+     - 6,359 (52%)
+     -
+   * - cts, first three
+     - bpd_engine
+     - failed in the report section
+     - -73.2 to +4.4 (flow)
+     -
+     -
+     -
+     -
+     -
+     - bpd_engine_cts.rst
+   * - cts
+     - bpd_engine
+     - clock tree, repaired
+     - -149.0 (flow, scan_en)
+     - -341,189 (flow)
+     - +8.1 (FF)
+     -
+     -
+     - 6,853 (56%)
+     - bpd_engine_cts.rst
+   * - grt, first
+     - bpd_engine
+     - failed on reading the shift mode
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - bpd_engine_grt.rst
+   * - grt
+     - bpd_engine
+     - global route, repaired
+     - +13.0 (func)
+     - 0
+     - +3.4 (FF)
+     - 0
+     - not routed
+     - 6,880 (57%)
+     - bpd_engine_grt.rst
+   * - route
+     - bpd_engine
+     - detailed route, stopped in the second pass
+     -
+     -
+     -
+     -
+     - 9,131 after the first pass, 4,725 in the second
+     - 6,880 (57%)
+     - bpd_engine_route.rst
