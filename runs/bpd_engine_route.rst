@@ -19,7 +19,7 @@ CutSpcTbl         0     0      77    0     0     17    0
 The wire length after the first pass was 239,158 um with 343,435 vias.
 
 The second pass had brought the count down to 4,725 at 70% of its work when the run was stopped by hand, 30
-minutes after it started, because it could not end before the session's deadline.
+minutes after it started, for lack of time.
 No routed database, GDS or sign-off result exists yet, and the figures of record are those of the global route.
 Whether the later passes converge was not seen. The next step is to rerun ``make route`` as it stands and to read
 the marker count after each pass before changing anything.

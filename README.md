@@ -4,7 +4,7 @@ Longan-BPD is a soft-syndrome belief-propagation decoder for two [[144,12,12]] b
 
 ![Placed engine partition](runs/bpd_engine_place.png)
 
-The design is **not signed off**. The trial netlist of both levels is placed on its designed floorplan and meets setup at the slow corner after placement. Clock tree, routing, GDS and the full sign-off run are the open work listed below.
+The design is **not signed off**. Both levels are placed on their designed floorplans and meet setup at the slow corner after placement. The engine partition has its clock tree and global route, which meet setup and hold in func at SS and FF with no overflow. Its detailed routing, the GDS of both levels and the full sign-off run are the open work listed below.
 
 ## Targets and results
 
@@ -19,9 +19,11 @@ The design is **not signed off**. The trial netlist of both levels is placed on 
 | SLVT share | at most 32% | 0.0% (synthesis netlists) | `make slvt` |
 | Setup slack after placement, SS, func | within 5% of 1.0 ns | engine +151.9 ps, top +154.7 ps with chains | `make place`, runs/place.rst |
 | Engine utilization | 54% | 52.4% placed | `make check-floorplan` |
+| Engine after clock tree and global route, func | setup and hold met at SS and FF | setup +13.0 ps (SS), +291.1 ps (FF); hold +10.1 ps (SS), +3.4 ps (FF); overflow 0 | `make grt`, runs/bpd_engine_grt.rst |
+| Scan shift through every chain | all chains | 8 engine chains and 10 top chains pass | `make -f scripts/scan.mk scan-shift` |
 | Static IR drop, 3% per rail at 1.25 times peak | engine 0.7%, top 1.7% at peak | not measured | open |
 | Standard-cell idle power | at most 15% of full load | not measured | open |
-| Timing closed in func, shift and bist at SS and FF | all modes | not measured after routing | open |
+| Timing closed in func, shift and bist at SS and FF, routed | all modes | not measured: detailed routing unfinished | open |
 | Memory BIST of 38 macros through the TAP | passes on the final netlist | passes on RTL | bench +test=bist |
 | No unknown control output after reset | four-state run | passes on RTL and synthesis netlists | `make fourstate fourstate-gates` |
 
@@ -58,4 +60,18 @@ CI (`.ci/run`) runs `make ci`.
 
 ## Open items
 
-Open items are listed with their figures in `signoff/pending`. OPENITEMS
+Closed so far: the specification and review table, the reference model and its cases, the RTL of both levels, the bench (11 runs at both levels), the mutant bars at both levels, placement of both levels, scan stitching and the shift simulation of every chain, the four-state reset check and the SLVT count.
+
+Open, in the order they will be worked:
+
+| Item | State |
+|---|---|
+| Detailed routing of the engine | second pass reached 4,725 markers from 9,131 when stopped (runs/bpd_engine_route.rst) |
+| Engine GDS, routed views for the top, and the engine's full sign-off run | not run |
+| Top clock tree, routing and GDS, and the top's full sign-off run | not run; the top's placement waits for the routed engine's views |
+| Scan-enable timing in the flow's own mode | the flow mode times scan_en at 1 GHz, which cost 3,914 hold buffers at the clock tree; the SDC should relax it there |
+| 23 slew misses on one scan-enable branch after global route | repair_design runs before the last hold repair |
+| IR drop at each engine placement, idle power, flat timing, BIST on the final netlist | the project's own scripts for these need routed databases (signoff/pending) |
+| Coverage in CI and RTL freeze | not declared |
+
+Each miss that a sign-off run has shown stands in `signoff/pending` with its figure. The sign-off command is the only sign-off, and no level has given SIGNOFF PASS.
