@@ -640,6 +640,58 @@ wrapper compares on all 64 bits with bist_pattern delayed to match, and a
 mismatch sets that macro's sticky fail flag. The TAP access and the status
 register are in :doc:`interface`.
 
+Size
+----
+
+The first synthesis (``make synth``, ASAP7 LVT flops and logic, before scan)
+gives the cell counts below. The engine is 12% over the planned 24,000 cells,
+inside the 25% that would call for another number of check-node units, so the
+six units stand. The per-unit figures come from a mapping with each unit kept
+as its own module, which gives about 28,700 cells for the engine against
+26,887 when it is mapped flat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level or unit
+     - Cells
+   * - bpd_engine, flat
+     - 26,887
+   * - write-back with forwarding
+     - 11,148
+   * - posterior read and rotate
+     - 3,080
+   * - commit
+     - 1,755
+   * - check-node unit (each of six)
+     - 1,610 to 1,627
+   * - layer issue
+     - 731
+   * - window load
+     - 332
+   * - control
+     - 232
+   * - memory wrapper (each of nine)
+     - 173 to 178
+   * - early stop
+     - 40
+   * - longan_bpd, own cells
+     - 9,406
+   * - Pauli-frame accumulation and output
+     - 3,244
+   * - input FIFO
+     - 2,756
+   * - packet parser
+     - 1,555
+   * - window buffer and distribution
+     - 1,158
+   * - memory BIST controller
+     - 492
+   * - TAP
+     - 399
+   * - Whole design (engine counted four times)
+     - 116,954
+
 Floorplan
 ---------
 
