@@ -21,7 +21,10 @@ The wire length after the first pass was 239,158 um with 343,435 vias.
 The second pass had brought the count down to 4,725 at 70% of its work when the run was stopped by hand, 30
 minutes after it started, for lack of time.
 No routed database, GDS or sign-off result exists yet, and the figures of record are those of the global route.
-Whether the later passes converge was not seen. The next step is to rerun ``make route`` as it stands and to read
+A second run of ``make route`` from the same global route repeated the first
+pass exactly (9,131 markers, as expected at a fixed thread count) and reached
+4,725 markers at 60% of the second pass after 43 minutes, when it was stopped
+again for lack of time. Whether the later passes converge was not seen. The next step is to rerun ``make route`` as it stands and to read
 the marker count after each pass before changing anything.
 
 The first attempt stopped at once on a flag that this OpenROAD build no longer takes::
