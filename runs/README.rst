@@ -28,6 +28,16 @@ fill. The register files have a typical view only, so every path that starts or 
      - not routed
      - 6,359 (52%)
      -
+   * - place
+     - longan_bpd
+     - placement, chains stitched
+     - +154.7 (func)
+     - 0
+     - not repaired
+     - 0
+     - not routed
+     - spine and channel only
+     - place.rst
    * - cts, first three
      - bpd_engine
      - failed in the report section
@@ -76,5 +86,15 @@ fill. The register files have a typical view only, so every path that starts or 
      -
      -
      - 9,131 after the first pass, 4,725 in the second
+     - 6,880 (57%)
+     - bpd_engine_route.rst
+   * - route, second
+     - bpd_engine
+     - detailed route, stopped in the second pass
+     -
+     -
+     -
+     -
+     - 9,131 after the first pass, 4,725 at 60% of the second
      - 6,880 (57%)
      - bpd_engine_route.rst

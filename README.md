@@ -13,21 +13,21 @@ The design is **not signed off**. Both levels are placed on their designed floor
 | Slide time at maximum noise (bench_slide_cycles) | at most 3,000 cycles | 1,958 cycles | bench +test=workload, commit bb80ed2 |
 | Bench runs, top level and engine | all pass | 11 of 11 at both levels | `signoff run --only design,bench`, commit bb80ed2 |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30 and 18 of 20; engine 93% and 90% | `signoff run --only mutants`, commit bb80ed2 |
-| Engine cells | about 24,000 (ceiling 48,000) | 26,887 after synthesis | `make synth-engine` |
-| Top's own cells | about 14,000 (ceiling 28,000) | 9,406 after synthesis | `make synth-top` |
-| Whole design | about 110,000 cells, 38 macros | 116,954 cells, 38 macros | synthesis, engine counted four times |
-| SLVT share | at most 32% | 0.0% (synthesis netlists) | `make slvt` |
-| Setup slack after placement, SS, func | within 5% of 1.0 ns | engine +151.9 ps, top +154.7 ps with chains | `make place`, runs/place.rst |
-| Engine utilization | 54% | 52.4% placed | `make check-floorplan` |
-| Engine after clock tree and global route, func | setup and hold met at SS and FF | setup +13.0 ps (SS), +291.1 ps (FF); hold +10.1 ps (SS), +3.4 ps (FF); overflow 0 | `make grt`, runs/bpd_engine_grt.rst |
-| Scan shift through every chain | all chains | 8 engine chains and 10 top chains pass | `make -f scripts/scan.mk scan-shift` |
+| Engine cells | about 24,000 (ceiling 48,000) | 26,887 after synthesis | `make synth-engine`, RTL of commit b4782bc |
+| Top's own cells | about 14,000 (ceiling 28,000) | 9,406 after synthesis | `make synth-top`, RTL of commit b4782bc |
+| Whole design | about 110,000 cells, 38 macros | 116,954 cells, 38 macros | `make slvt` on the synthesis netlists of commit b4782bc |
+| SLVT share | at most 32% | 0.0% (synthesis netlists) | `make slvt`, commit b4782bc netlists |
+| Setup slack after placement, SS, func | within 5% of 1.0 ns | engine +151.9 ps, top +154.7 ps with chains | `make place`, flow of commits cf168b7 and 3add2e6 (chains), runs/place.rst |
+| Engine utilization | 54% | 52.4% placed | `make check-floorplan`, commit cf168b7 |
+| Engine after clock tree and global route, func | setup and hold met at SS and FF | setup +13.0 ps (SS), +291.1 ps (FF); hold +10.1 ps (SS), +3.4 ps (FF); overflow 0 | `make grt`, commit 3add2e6, runs/bpd_engine_grt.rst |
+| Scan shift through every chain | all chains | 8 engine chains and 10 top chains pass | `make -f scripts/scan.mk scan-shift`, commit 98c1d23 |
 | Static IR drop, 3% per rail at 1.25 times peak | engine 0.7%, top 1.7% at peak | not measured | open |
 | Standard-cell idle power | at most 15% of full load | not measured | open |
 | Timing closed in func, shift and bist at SS and FF, routed | all modes | not measured: detailed routing unfinished | open |
-| Memory BIST of 38 macros through the TAP | passes on the final netlist | passes on RTL | bench +test=bist |
-| No unknown control output after reset | four-state run | passes on RTL and synthesis netlists | `make fourstate fourstate-gates` |
+| Memory BIST of 38 macros through the TAP | passes on the final netlist | passes on RTL | bench +test=bist, commit bb80ed2 |
+| No unknown control output after reset | four-state run | passes on RTL and synthesis netlists | `make fourstate fourstate-gates`, commit 53f14b6 (before the TAP and FIFO changes of b4782bc; not rerun) |
 
-The measured figures come from the commit named in each run record under `runs/`. Every SRAM timing and power figure rests on the kit's typical-only register-file views and is an estimate.
+Each figure names the commit whose files made it; the run records under `runs/` give the details. Every SRAM timing and power figure rests on the kit's typical-only register-file views and is an estimate.
 
 ## Building
 
