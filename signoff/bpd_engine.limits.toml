@@ -27,3 +27,9 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw = { fakeregfile_64x64 = 1.5, fakeregfile_128x64 = 2.0 }
+
+# outline at RTL freeze: 54% utilization of the first scan netlist gives
+# 178.416 x 68.58 um
+[[goal]]
+figure = "die_area_um2"
+max = 12236

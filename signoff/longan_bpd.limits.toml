@@ -83,3 +83,9 @@ macro_mw = { fakeram_256x64 = 3.0 }
 [[goal]]
 figure = "bench_slide_cycles"
 max = 3000
+
+# outline at RTL freeze: two engine rows, the spine and the channel give a
+# 2:1 die of 367.2 x 183.6 um
+[[goal]]
+figure = "die_area_um2"
+max = 67418
