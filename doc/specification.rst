@@ -858,9 +858,10 @@ Grid
    * - Level
      - Layers
    * - Top
-     - M9 straps of 2 um, VDD and VSS in turn every 3.125 um, four pairs of 2 um
-       M8 straps a net along each bump row (12.5 um pitch), M7 straps of
-       0.544 um every 5.4 um over the engines and the spine
+     - M9 vertical straps of 2 um, VDD and VSS in turn every 3.125 um; M8
+       horizontal pairs of 2 um straps (VDD and VSS, 1 um apart) every
+       6.25 um, one pair centred on each bump row; M7 vertical straps of
+       0.544 um every 5.4 um a net over the engines and the spine
    * - Spine and channel
      - M1 and M2 rails, M5 and M6 straps as in the engine, joined to M7
    * - Engine

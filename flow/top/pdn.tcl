@@ -46,8 +46,11 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # upper grid
 # M7 runs over the engines and the spine. M8 pairs of 2 um straps (the M8
-# width limit, with the 1 um spacing of wide M8) repeat every 12.5 um, one
-# pair centred on each bump row, so every row has four straps a net. M9
+# width limit, with the 1 um spacing of wide M8) repeat every 6.25 um, one
+# pair centred on each bump row. M8 carries the current across the bump
+# rows, the direction in which the grid had the least metal: with pairs
+# every 12.5 um the top's drop was 1.72% on VDD, and 1.20% with pairs every
+# 6.25 um on the same layout (runs/longan_bpd_signoff.rst, third run). M9
 # takes 2 um straps too (the deck's M9 width limit), VDD and VSS in turn,
 # eight pairs to a bump pitch, so that every bump column sees the same
 # straps. A pad centre falls midway between a VDD and a VSS strap, and each
@@ -58,8 +61,8 @@ add_pdn_connect -grid core -layers {M5 M6}
 set core_x0 0.0
 set core_y0 0.27
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.35
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch [expr {$pitch / 4}] \
-  -offset [expr {fmod($first_row - 1.5 - $core_y0, $pitch / 4)}] -starts_with POWER \
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch [expr {$pitch / 8}] \
+  -offset [expr {fmod($first_row - 1.5 - $core_y0, $pitch / 8)}] -starts_with POWER \
   -extend_to_boundary
 set m9_pitch [expr {$pitch / 8}]
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing [expr {$m9_pitch / 2 - 2.0}] -pitch $m9_pitch \
