@@ -231,21 +231,33 @@ images: $(ENGINE)/4_place.odb $(TOP)/4_place.odb
 FORCE:
 
 # full sign-off
-# Both levels are built to GDS, the command runs on the engine and then on
-# the top, and the project's own checks follow on the final netlists. Every
-# step runs after a failure too, and the target fails at the end if any did.
+# Both levels are built to GDS. The engine's sign-off run overlaps the top's
+# build, which only reads the engine's views; the top's run follows, since its
+# levels check reads the engine's verdict. The project's own checks then run
+# side by side on the final netlists, each into a log of its own. Every step
+# runs after a failure too, and the target fails at the end if any did.
+# Threads: the top build 8 and the engine run 4; the own checks 4 (flat
+# timing), 4 (idle power) and one each for the rest.
+SIGNOFF_ENGINE_JOBS ?= 4
 SIGNOFF_RUN_JOBS ?= 6
+SIGNOFF_LOGS := build/logs
 OWN_CHECKS := flat-timing ir-placement idle-power bist-gates fourstate-gates
 
 .PHONY: signoff
 signoff:
-	$(MAKE) final abstract top-final handoff
+	$(MAKE) final abstract
+	@mkdir -p $(SIGNOFF_LOGS)
 	failed=0; \
-	signoff run signoff/bpd_engine.toml -j $(SIGNOFF_RUN_JOBS) || failed=1; \
+	signoff run signoff/bpd_engine.toml -j $(SIGNOFF_ENGINE_JOBS) > $(SIGNOFF_LOGS)/signoff_bpd_engine.log 2>&1 & \
+	engine=$$!; \
+	$(MAKE) top-final top-image handoff || failed=1; \
+	wait $$engine || failed=1; \
+	cat $(SIGNOFF_LOGS)/signoff_bpd_engine.log; \
 	signoff run signoff/longan_bpd.toml -j $(SIGNOFF_RUN_JOBS) || failed=1; \
-	for check in $(OWN_CHECKS); do $(MAKE) $$check || failed=1; done; \
-	$(MAKE) slvt CHECK_NETLISTS="$(FINAL_TOP_NETLIST) $(FINAL_ENGINE_NETLIST)" || failed=1; \
-	$(MAKE) -f scripts/scan.mk scan-shift SCAN_DB=final || failed=1; \
+	scripts/run_parallel $(SIGNOFF_LOGS) \
+	  $(foreach check,$(OWN_CHECKS),"$(check)=$(MAKE) $(check)") \
+	  "slvt=$(MAKE) slvt CHECK_NETLISTS='$(FINAL_TOP_NETLIST) $(FINAL_ENGINE_NETLIST)'" \
+	  "scan-shift=$(MAKE) -f scripts/scan.mk scan-shift SCAN_DB=final" || failed=1; \
 	exit $$failed
 
 # hand-off views
