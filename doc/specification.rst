@@ -13,7 +13,7 @@ min-sum on it. Once in 3,000 core cycles each engine commits the three oldest
 rounds of its window, and the top level sends the resulting Pauli-frame
 updates to the sequencer over a 32-bit AXI4-Stream on the core clock.
 
-The design is built in ASAP7 at 1.0 GHz. It is planned at about 110,000 cells
+The design is built in ASAP7 at 1.0 GHz. It is planned at about 117,000 cells
 and 38 SRAM macros, in two levels.
 
 .. list-table::
@@ -27,12 +27,12 @@ and 38 SRAM macros, in two levels.
    * - Partition
      - bpd_engine
      - u_engine0 to u_engine3
-     - 24,000
+     - 27,000
      - 7 fakeregfile_64x64, 2 fakeregfile_128x64
    * - Top
      - longan_bpd
      - 1
-     - 14,000
+     - 9,500
      - 2 fakeram_256x64
 
 The four engines are one hardened layout, instantiated without parameter
@@ -646,7 +646,7 @@ Size
 ----
 
 The first synthesis (``make synth``, ASAP7 LVT flops and logic, before scan)
-gives the cell counts below. The engine is 12% over the planned 24,000 cells,
+gives the cell counts below. The engine is 12% over the first estimate of 24,000 cells,
 inside the 25% that would call for another number of check-node units, so the
 six units stand. The per-unit figures come from a mapping with each unit kept
 as its own module, which gives about 28,700 cells for the engine against
@@ -693,6 +693,20 @@ as its own module, which gives about 28,700 cells for the engine against
      - 399
    * - Whole design (engine counted four times)
      - 116,954
+
+The planned sizes in the level table at the start of this document are
+those of this synthesis, rounded: 27,000 cells for the engine, 9,500 for the
+top and about 117,000 for the whole design, against the first estimate of
+24,000, 14,000 and 110,000. The top carries every function of the plan at
+9,406 cells: the input FIFO, the packet parser, the window buffer, the
+Pauli-frame accumulation and output, the memory BIST controller and the TAP,
+each in the table above, with the window itself in the two fakeram_256x64
+macros. The first estimate came before any synthesis and is replaced by these
+figures. The engine's 12% excess lies in the write-back with its forwarding
+network, as the table shows. No logic was added to or removed from either
+level to meet a figure. The layout adds scan, clock-tree, hold and port
+buffers, which are not counted here (31,822 placed cells in the engine's
+fourth sign-off run and 15,262 in the top's second).
 
 Floorplan
 ---------
