@@ -6,3 +6,13 @@ source $platform_dir/setRC.tcl
 # runs in a session of its own that writes only the SPEF.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $::env(OUTPUT)
+
+# The date line is cleared, so that an unchanged layout gives the same file
+# and the stages after it are not rerun for a new date.
+set spef [open $::env(OUTPUT)]
+set text [read $spef]
+close $spef
+regsub -line {^\*DATE .*$} $text {*DATE ""} text
+set spef [open $::env(OUTPUT) w]
+puts -nonewline $spef $text
+close $spef

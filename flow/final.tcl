@@ -46,6 +46,16 @@ write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $stem.v
 # extraction
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $stem.spef
+
+# The date line is cleared, so that an unchanged layout gives the same file
+# and the stages after it are not rerun for a new date.
+set spef [open $stem.spef]
+set text [read $spef]
+close $spef
+regsub -line {^\*DATE .*$} $text {*DATE ""} text
+set spef [open $stem.spef w]
+puts -nonewline $spef $text
+close $spef
 foreach name $corners {
   read_spef -corner $name $stem.spef
 }

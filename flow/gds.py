@@ -70,5 +70,8 @@ for cell in result.each_cell():
 
 if errors:
     sys.exit(f"{errors} cells without layout, no GDS written")
-result.write(args.output)
+# no time stamps, so that an unchanged layout gives the same GDS
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+result.write(args.output, save_options)
 print(f"wrote {args.output}: {sum(1 for _ in result.each_cell())} cells")
