@@ -90,7 +90,7 @@ $(ENGINE)/6_grt.odb: $(ENGINE)/stamps/grt
 	$(call openroad,bpd_engine,flow/global_route.tcl,$@,\
 	  INPUT=$(ENGINE)/5_cts.odb SDC=$(ENGINE_SDC) SETTINGS=flow/engine/settings.tcl CORNERS="ss ff")
 
-$(ENGINE)/stamps/route: $(ENGINE)/6_grt.odb flow/route.tcl flow/engine/settings.tcl FORCE
+$(ENGINE)/stamps/route: $(ENGINE)/6_grt.odb flow/route.tcl flow/platform.tcl flow/engine/settings.tcl FORCE
 	$(call stamp)
 $(ENGINE)/7_route.odb: $(ENGINE)/stamps/route
 	$(call openroad,bpd_engine,flow/route.tcl,$@,INPUT=$(ENGINE)/6_grt.odb SETTINGS=flow/engine/settings.tcl)
@@ -98,26 +98,27 @@ $(ENGINE)/7_route.odb: $(ENGINE)/stamps/route
 # Timing is repaired once more on extracted parasitics by threshold-voltage
 # swaps, which need no new wires: two functional rounds for setup and hold,
 # then a round for hold on the scan paths.
-$(ENGINE)/stamps/extract: $(ENGINE)/7_route.odb flow/extract.tcl FORCE
+$(ENGINE)/stamps/extract: $(ENGINE)/7_route.odb flow/extract.tcl flow/platform.tcl FORCE
 	$(call stamp)
 $(ENGINE)/7_route.spef: $(ENGINE)/stamps/extract
 	$(call openroad,bpd_engine,flow/extract.tcl,$@,INPUT=$(ENGINE)/7_route.odb)
 
-$(ENGINE)/stamps/eco1: $(ENGINE)/7_route.odb $(ENGINE)/7_route.spef $(ENGINE_SDC) $(COMMON) flow/eco.tcl FORCE
+ECO_INPUTS := $(ENGINE)/7_route.spef $(ENGINE_SDC) $(COMMON) flow/eco.tcl flow/engine/settings.tcl
+$(ENGINE)/stamps/eco1: $(ENGINE)/7_route.odb $(ECO_INPUTS) FORCE
 	$(call stamp)
 $(ENGINE)/8_eco1.odb: $(ENGINE)/stamps/eco1
 	$(call openroad,bpd_engine,flow/eco.tcl,$@,\
 	  INPUT=$(ENGINE)/7_route.odb SPEF=$(ENGINE)/7_route.spef SDC=$(ENGINE_SDC) SETTINGS=flow/engine/settings.tcl \
 	  CORNERS="ss ff" ECO_MODE=func)
 
-$(ENGINE)/stamps/eco2: $(ENGINE)/8_eco1.odb FORCE
+$(ENGINE)/stamps/eco2: $(ENGINE)/8_eco1.odb $(ECO_INPUTS) FORCE
 	$(call stamp)
 $(ENGINE)/8_eco2.odb: $(ENGINE)/stamps/eco2
 	$(call openroad,bpd_engine,flow/eco.tcl,$@,\
 	  INPUT=$(ENGINE)/8_eco1.odb SPEF=$(ENGINE)/7_route.spef SDC=$(ENGINE_SDC) SETTINGS=flow/engine/settings.tcl \
 	  CORNERS="ss ff" ECO_MODE=func)
 
-$(ENGINE)/stamps/eco: $(ENGINE)/8_eco2.odb FORCE
+$(ENGINE)/stamps/eco: $(ENGINE)/8_eco2.odb $(ECO_INPUTS) FORCE
 	$(call stamp)
 $(ENGINE)/8_eco.odb: $(ENGINE)/stamps/eco
 	$(call openroad,bpd_engine,flow/eco.tcl,$@,\

@@ -23,7 +23,7 @@ $(TOP)/6_grt.odb: $(TOP)/stamps/grt
 	$(call openroad,longan_bpd,flow/global_route.tcl,$@,\
 	  INPUT=$(TOP)/5_cts.odb SDC=$(TOP_SDC) SETTINGS=flow/top/settings.tcl ENGINE_VIEWS=$(ENGINE) CORNERS="ss ff")
 
-$(TOP)/stamps/route: $(TOP)/6_grt.odb flow/route.tcl flow/top/settings.tcl FORCE
+$(TOP)/stamps/route: $(TOP)/6_grt.odb flow/route.tcl flow/platform.tcl flow/top/settings.tcl FORCE
 	$(call stamp)
 $(TOP)/7_route.odb: $(TOP)/stamps/route
 	$(call openroad,longan_bpd,flow/route.tcl,$@,INPUT=$(TOP)/6_grt.odb SETTINGS=flow/top/settings.tcl)
