@@ -4,7 +4,7 @@ top-cts: $(TOP)/5_cts.odb
 top-grt: $(TOP)/6_grt.odb
 top-route: $(TOP)/7_route.odb
 top-final: $(TOP)/final.gds
-top-image: $(TOP)/reports/final.png
+top-image: $(TOP)/reports/final.png $(TOP)/reports/final_design.png $(TOP)/reports/final_grid.png
 
 # top after placement
 # The tree and every timing stage read the engine's views, whose clock pin
@@ -44,3 +44,10 @@ $(TOP)/final.gds: $(TOP)/final.def $(ENGINE)/final.gds $(ENGINE)/bpd_engine.lef 
 
 $(TOP)/reports/final.png: $(TOP)/final.odb $(ENGINE)/bpd_engine.lef
 	scripts/layout_image $< $@ --lef $(ENGINE)/bpd_engine.lef
+
+# design picture without the upper supply layers, and the grid under the bumps
+$(TOP)/reports/final_design.png: $(TOP)/final.odb $(ENGINE)/bpd_engine.lef scripts/layout_image
+	scripts/layout_image $< $@ --lef $(ENGINE)/bpd_engine.lef --view design
+
+$(TOP)/reports/final_grid.png: $(TOP)/final.odb $(ENGINE)/bpd_engine.lef flow/bumps/longan_bpd.csv scripts/layout_image
+	scripts/layout_image $< $@ --lef $(ENGINE)/bpd_engine.lef --view grid --bumps flow/bumps/longan_bpd.csv
