@@ -9,6 +9,7 @@ include flow/synth.mk
 include scripts/checks.mk
 include scripts/bist_gates.mk
 include scripts/own.mk
+include scripts/handoff.mk
 
 ENGINE ?= build/bpd_engine
 TOP ?= build/longan_bpd
@@ -217,7 +218,7 @@ ci-signoff:
 	signoff run signoff/bpd_engine.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/ci/bpd_engine
 	signoff run signoff/longan_bpd.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/ci/longan_bpd
 
-ci-checks: fourstate fourstate-bad slvt slvt-bad
+ci-checks: fourstate fourstate-bad slvt slvt-bad handoff-bist-bad
 
 ci-flow: check-floorplan check-floorplan-bad
 
@@ -258,7 +259,8 @@ signoff:
 	scripts/run_parallel $(SIGNOFF_LOGS) \
 	  $(foreach check,$(OWN_CHECKS),"$(check)=$(MAKE) $(check)") \
 	  "slvt=$(MAKE) slvt CHECK_NETLISTS='$(FINAL_TOP_NETLIST) $(FINAL_ENGINE_NETLIST)'" \
-	  "scan-shift=$(MAKE) -f scripts/scan.mk scan-shift SCAN_DB=final" || failed=1; \
+	  "scan-shift=$(MAKE) -f scripts/scan.mk scan-shift SCAN_DB=final" \
+	  "handoff-check=$(MAKE) handoff-check handoff-check-bad" || failed=1; \
 	exit $$failed
 
 # hand-off views
@@ -294,12 +296,15 @@ $(HANDOFF)/longan_bpd_%.sdc: $(TOP)/final.odb $(TOP)/final.spef $(TOP_SDC) $(ENG
 handoff: $(ENGINE_VIEWS) $(TOP_VIEWS) $(ENGINE)/final.gds $(TOP)/final.gds \
 		$(foreach level,bpd_engine longan_bpd,$(foreach mode,$(MODES),$(HANDOFF)/$(level)_$(mode).sdc))
 	@mkdir -p $(HANDOFF)
-	for level in bpd_engine longan_bpd; do \
-	  cp build/$$level/final.gds $(HANDOFF)/$$level.gds; \
-	  cp build/$$level/final.v $(HANDOFF)/$$level.v; \
-	  cp build/$$level/final.spef $(HANDOFF)/$$level.spef; \
-	  cp build/$$level/$$level.lef build/$$level/$${level}_ss.lib build/$$level/$${level}_tt.lib \
-	    build/$$level/$${level}_ff.lib $(HANDOFF)/; \
+	for pair in bpd_engine:$(ENGINE) longan_bpd:$(TOP); do \
+	  level=$${pair%%:*}; folder=$${pair#*:}; \
+	  cp $$folder/final.gds $(HANDOFF)/$$level.gds; \
+	  cp $$folder/final.v $(HANDOFF)/$$level.v; \
+	  cp $$folder/final.spef $(HANDOFF)/$$level.spef; \
+	  cp $$folder/$$level.lef $$folder/$${level}_ss.lib $$folder/$${level}_tt.lib \
+	    $$folder/$${level}_ff.lib $(HANDOFF)/; \
 	done
+	$(MAKE) -f scripts/scan.mk scan-describe SCAN_DB=final
+	$(MAKE) handoff-scan handoff-bist
 	ls -l $(HANDOFF)
 

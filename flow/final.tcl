@@ -44,8 +44,14 @@ write_def $stem.def
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $stem.v
 
 # extraction
+# OpenRCX exits cleanly without a SPEF when a model is missing, so an old
+# file is removed first and a missing one stops the stage.
+file delete -force $stem.spef
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $stem.spef
+if {![file exists $stem.spef] || [file size $stem.spef] == 0} {
+  error "extraction wrote no SPEF"
+}
 
 # The date line is cleared, so that an unchanged layout gives the same file
 # and the stages after it are not rerun for a new date.
