@@ -1026,8 +1026,8 @@ Each engine port is registered inside the engine and driven or captured by a
 register in the top, so each boundary path is one register-to-register cycle.
 The longer part of the path is the top's route across the spine, up to about
 130 um, while inside the engine the port register sits at the pin. The
-engine's constraints therefore give 600 ps of the cycle to the outside at
-each input and output, and the flat-timing script checks the joined paths.
+engine's constraints therefore give 400 ps (40% of the cycle) to the outside
+at each input and output, and the flat-timing script checks the joined paths.
 
 Targets that sign-off does not measure
 --------------------------------------
