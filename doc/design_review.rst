@@ -135,9 +135,13 @@ R11 to R14 from a second reading of the fixed plan. Every fix is part of
      - +test=bist
 
 R15 and R16 were found by the testbench. Every bench run named above passes
-on the RTL (signoff run --only design,bench,mutants, commit bb80ed2). The
-sign-off timing, power and ir checks and the IR-per-placement and idle-power
-scripts have not been run yet, so R1, R5, R9 and R10 are not yet shown.
+on the RTL (signoff run --only design,bench,mutants, commit bb80ed2). R1, R5,
+R9 and R10 are shown by the clean build of commit c81e0e4: the sign-off timing,
+power and ir checks pass at both levels, the IR-per-placement script reads
+2.07% at worst against 3%, and the idle-power script reads 5.1% of full load.
+The top grid that meets R10 differs from the one planned here: M9 straps are
+2 um wide (the deck's width limit), VDD and VSS in turn every 3.125 um, and M8
+carries pairs every 6.25 um (1.20% against the top's 1.7%).
 
 The review also checked the bank map, the slot depths, forwarding within nine
 cycles, the slide length of about 1,907 of 3,000 cycles, the window-buffer

@@ -268,3 +268,33 @@ fill. The register files have a typical view only, so every path that starts or 
      -
      -
      - longan_bpd_signoff.rst
+   * - clean build, signoff
+     - bpd_engine
+     - ``make signoff`` from a clean checkout, c81e0e4; every file identical to 0d15fa0's; SIGNOFF PASS
+     - +13.6
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0 markers, deck clean
+     - 4,582 (standard cells)
+     - clean_build.rst
+   * - clean build, signoff (third)
+     - longan_bpd
+     - ``make signoff`` from a clean checkout, c81e0e4, M8 pairs every 6.25 um; SIGNOFF PASS, IR 1.20%
+     - +68.0
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0 markers, deck clean
+     - 2,321 (standard cells)
+     - clean_build.rst
+   * - clean build, own checks
+     - both
+     - flat timing, IR per placement (2.07%), idle power, BIST, four-state, scan shift, SLVT, all pass
+     - +14 (flat)
+     - 0
+     - +5 (flat, FF)
+     -
+     -
+     -
+     - clean_build.rst

@@ -1,6 +1,21 @@
 Engine sign-off
 ===============
 
+Fifth run (clean build)
+-----------------------
+
+The clean build of commit c81e0e4 rebuilt the engine from synthesis with no change to its flow, and every stage
+database, the netlist, the LEF and the Liberty files came out identical to those of the fourth run. Its sign-off
+(runs/clean_build.rst, which also records how the run was made) gave::
+
+   PASS  ir           2 of 2 items passed, 1404 s
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS bpd_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure equals the fourth run's: setup +13.6 ps at SS, hold +5.0 ps at FF, IR drop 0.48% on VSS, power
+37.6 mW. The goal on die area (at most 12,236 um2, the outline fixed at RTL freeze) reads 12,235.8 um2.
+
 Fourth run
 ----------
 

@@ -1,6 +1,81 @@
 Top sign-off and the project's own checks
 =========================================
 
+Third run (clean build)
+-----------------------
+
+The top was rebuilt with M8 pairs every 6.25 um (below) in the clean build of commit c81e0e4 and signed off by
+``signoff run signoff/longan_bpd.toml -j 6`` in that build's ``make signoff`` (runs/clean_build.rst)::
+
+   PASS  ir           2 of 2 items passed, 1213 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS longan_bpd: 32 passed; not applicable: frozen, antenna
+
+The grid change moved no cell and no signal wire before the clock-tree stage, whose repeatability is discussed in
+the clean build's record. The drop fell from 1.72% to 1.20% on VDD (8.39 mV at u_engine1's pins, the same node as
+before) and from 1.58% to 1.18% on VSS (8.26 mV at u_engine2's pins), as the redrawn grid had given on the
+second run's layout. The pending row for ir was removed before the run.
+
+=====================================  =====================  =====================  ===========
+Figure                                 Second run (6dd381b)   Third run (c81e0e4)    Limit
+=====================================  =====================  =====================  ===========
+Setup slack, func and bist, SS         +69.9 ps               +68.0 ps               0
+Setup slack, TT / FF                   +166.9 / +220.6 ps     +169.8 / +223.0 ps     0
+Setup slack, shift, SS                 +94.5 ps               +97.2 ps               0
+Hold slack, SS / TT / FF               +35.7 / +21.7 / +10.8  +35.3 / +17.4 / +7.6   0
+Clock-pin slew at TT                   37.1 ps                37.1 ps                60 ps
+Port skew                              35.0 ps                35.8 ps
+Static IR drop, VDD / VSS              1.72% / 1.58%          1.20% / 1.18%          1.7%
+IR at each engine placement, 1.25x     2.63% (u_engine1 VDD)  2.07% (u_engine2 VSS)  3%
+Power at TT, iterating window          157.9 mW               157.9 mW
+Signal wire                            121,111 um             121,026 um
+=====================================  =====================  =====================  ===========
+
+Grid change before the third run
+--------------------------------
+
+The second run's drop was read before the grid was changed. The sign-off run's VDD solve (its deck under
+``build/signoff/longan_bpd/ir``) was repeated on the same database with the resistance of one layer at a time set
+near zero, from the top down, so that the drop that goes away is the share of the layers already zeroed. Each
+solve took about four minutes on one thread.
+
+============================================  ===========  =========
+Layers near zero                              Worst drop   Share
+============================================  ===========  =========
+none (the run itself)                         12.1 mV      
+M9 and the bump contacts                      6.94 mV      5.2 mV
+and V8                                        6.74 mV      0.2 mV
+and M8                                        4.99 mV      1.8 mV
+and V7                                        4.72 mV      0.3 mV
+and M7                                        3.48 mV      1.2 mV
+and V6                                        3.10 mV      0.4 mV
+left in M6 and below                                       3.1 mV
+============================================  ===========  =========
+
+The worst node stays at u_engine1 (277.992, 47.656), where the solver feeds the engine's current into its M6
+pins, 19 um south of bump B1_5. The figure M9 takes in this order includes the current's spread in both
+directions, because zeroing M9 also joins the M8 rows through it. Halving one layer's resistance at a time shows
+which direction lacks metal:
+
+=======================  ==========
+Layer at half its R      Worst drop
+=======================  ==========
+M9                       1.55%
+M8                       1.45%
+M7                       1.61%
+M8 and M7                1.35%
+=======================  ==========
+
+M8 is the only horizontal supply layer, and with one pair every 12.5 um it held 16% of the width for each net
+against 42% in M9 and M7 together in the vertical. The top routes no signal on M8 or M9 and only 208 um of
+signal wire on M7, none of it over the engines, so M8 could take a second pair in every 12.5 um without a cost
+in routing. The grid was redrawn on the second run's routed database with M8 pairs every 6.25 um (pdngen with
+the new pitch after ``pdngen -ripup``) and solved again with the run's deck: 1.20% on VDD and 1.18% on VSS, where
+the unchanged grid redrawn the same way gave the run's 1.72% and 1.58%. The change went into
+``flow/top/pdn.tcl`` (commit 1086006). Bump-local M9 and a denser M7 were not drawn.
+
 Second run
 ----------
 

@@ -26,11 +26,11 @@ longan_bpd,core_area_um2,67219.6
 longan_bpd,die_area_um2,67417.9
 longan_bpd,excepted_endpoints,838
 longan_bpd,exceptions,13
-longan_bpd,hold_slack_ns,0.010795
+longan_bpd,hold_slack_ns,0.007649
 longan_bpd,max_delays_ns,1
 longan_bpd,period_ns,1
-longan_bpd,power_mw,157.87
-longan_bpd,setup_slack_ns,0.06985
+longan_bpd,power_mw,157.869
+longan_bpd,setup_slack_ns,0.06797
 longan_bpd,synth_cells,9479
 longan_bpd,timed_endpoints,19024
-longan_bpd,wire_length_um,121111
+longan_bpd,wire_length_um,121026

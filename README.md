@@ -2,38 +2,40 @@
 
 Longan-BPD is a soft-syndrome belief-propagation decoder for two [[144,12,12]] bivariate-bicycle code blocks in a quantum-memory readout controller. A syndrome round of 288 six-bit likelihoods arrives every 1.0 us over a 64-bit AXI4-Stream on an asynchronous 250 MHz clock. Four engines, one for each block and check type, run layered normalized min-sum on a sliding window of six rounds and commit three rounds every 3,000 core cycles. The top level accumulates the Pauli-frame updates and sends them over a 32-bit AXI4-Stream on the 1.0 GHz core clock. The design is built in ASAP7 in two levels: the engine partition `bpd_engine`, hardened once and placed four times, and the top `longan_bpd` with the input FIFO, packet parser, window buffer, TAP and memory BIST.
 
-![Routed top level, engines as abstracts](runs/longan_bpd_final.png)
+![Routed top level: the four engines as abstracts, the window RAMs, the standard cells of the spine and channel, and the signal pins](runs/longan_bpd_design.png)
 
-The engine `bpd_engine` is signed off: its `signoff run` on the final database of commit 0d15fa0 gives SIGNOFF PASS (`runs/bpd_engine_signoff.rst`). The top `longan_bpd` is not signed off. Its second full run, on the database of commit 6dd381b built on the engine's signed-off views, passes 30 checks and fails one: the static drop on VDD reads 1.72% against the top's share of 1.7% (`runs/longan_bpd_signoff.rst`). That miss stands in `signoff/pending`. The RTL is frozen at commit b4782bc.
+Both levels are signed off at their targets. In the clean build of commit c81e0e4 (`make signoff` from a clean checkout with an empty build folder), `signoff run` gives SIGNOFF PASS for the engine `bpd_engine` and for the top `longan_bpd`, and every project script passes on the outputs (`runs/clean_build.rst`). That record also states what did not go to plan: the engine's verdict comes from a run that an earlier, stopped attempt had left going (its input hashes equal the clean build's files), the checkout moved to d750c47 before the top's run to drop the pending row, and the top's clock-tree stage does not yet repeat exactly. `signoff/pending` is empty. The RTL is frozen at commit b4782bc. The grid under the bumps is pictured in `runs/longan_bpd_grid.png`.
 
 ## Targets and results
 
+Figures of the clean build of commit c81e0e4 unless the row names another run.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Slide time at maximum noise (bench_slide_cycles) | at most 3,000 cycles | 1,958 cycles | bench +test=workload, commit 256ad29 |
-| Bench runs, top level and engine | all pass | 11 of 11 at both levels, and on the engine's final netlist from four starts | `signoff run`, commit 256ad29 |
-| Coverage of lines and branches | 90% | 100% and 100% at both levels, four exclusions with reasons | `signoff run --only coverage`, commit b3629d5 |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30 and 18 of 20; engine 28 of 30 and 18 of 20 | `signoff run --only mutants`, commit b3629d5 |
-| Engine cells | about 24,000 (ceiling 48,000) | 26,887 after synthesis, 31,822 placed | engine sign-off on the final database of commit 0d15fa0, runs/bpd_engine_signoff.rst |
-| Top's own cells | about 14,000 (ceiling 28,000) | 9,406 after synthesis | `make synth-top`, RTL of commit b4782bc |
-| Whole design | about 110,000 cells, 38 macros | 116,954 cells after synthesis, 38 macros | synthesis netlists of commit b4782bc |
-| Engine setup, func and bist, SS | 0 or better | +13.6 ps | engine sign-off on the final database of commit 0d15fa0, runs/bpd_engine_signoff.rst |
-| Engine hold, every mode, FF | 0 or better | +5.0 ps | engine sign-off on the final database of commit 0d15fa0, runs/bpd_engine_signoff.rst |
-| Engine port skew, SS | at most 50 ps | 20.6 ps | engine sign-off on the final database of commit 0d15fa0, runs/bpd_engine_signoff.rst |
-| Engine clock-pin slew, TT | at most 60 ps | 23.8 ps | engine sign-off on the final database of commit 0d15fa0, runs/bpd_engine_signoff.rst |
-| Engine static IR drop at peak | 0.7% per rail (3% at 1.25 times peak, shared) | 0.48% (VSS), 0.38% (VDD) | engine sign-off on the final database of commit 0d15fa0, runs/bpd_engine_signoff.rst |
-| Engine DRC, LVS, routing | no error | clean | engine sign-off on the final database of commit 0d15fa0, runs/bpd_engine_signoff.rst |
-| Engine power, iterating window, TT | | 37.6 mW, of which macros 14.8 mW | engine sign-off on the final database of commit 0d15fa0, runs/bpd_engine_signoff.rst |
-| Top timing, routing, IR, DRC | all modes closed, 1.7% IR (top's share), clean deck | setup +69.9 ps (SS); hold +10.8 ps (FF); routing and DRC clean; IR 1.72% on VDD (miss) | top sign-off on the final database of commit 6dd381b, runs/longan_bpd_signoff.rst |
-| IR drop at each engine placement, 1.25 times peak | at most 3% per rail | 2.63% at worst (u_engine1, VDD) | `make ir-placement` on the sign-off outputs of commit 6dd381b |
-| Flat timing across the hierarchy | all modes closed | setup +14 ps (SS), hold +5 ps (FF), every mode | `make flat-timing` on the sign-off outputs of commit 6dd381b |
-| Standard-cell idle power | at most 15% of full load | 5.1% (4.88 mW idle against 96.6 mW iterating, TT, final netlists with parasitics) | `make idle-power` on the sign-off outputs of commit 6dd381b |
-| SLVT share | at most 32% | 0.8% of 142,550 cells | `make slvt` on the sign-off outputs of commit 6dd381b |
-| Memory BIST of 38 macros through the TAP | passes on the final netlist | passes, 38 of 38 macros | `make bist-gates` on the sign-off outputs of commit 6dd381b |
-| Scan shift through every chain | all chains | all 18 chains pass on the final netlists | `make -f scripts/scan.mk scan-shift SCAN_DB=final`, final databases of commit 6dd381b |
-| No unknown control output after reset | four-state run | passes | `make fourstate-gates` on the sign-off outputs of commit 6dd381b |
+| Slide time at maximum noise (bench_slide_cycles) | at most 3,000 cycles | 1,958 cycles | clean build, both levels' sign-off |
+| Bench runs, top level and engine | all pass | all pass, RTL and final netlists | clean build, bench and gatesim checks |
+| Coverage of lines and branches | 90% | 100% and 100% at both levels, four exclusions with reasons | clean build |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30 and 18 of 20; engine 28 of 30 and 18 of 20 | clean build |
+| Engine cells | about 27,000 (first estimate 24,000, ceiling 48,000) | 26,887 after synthesis, 31,822 placed | clean build |
+| Top's own cells | about 9,500 (first estimate 14,000, ceiling 28,000) | 9,479 after synthesis, 15,262 placed | clean build |
+| Whole design | about 117,000 cells, 38 macros | 142,550 cells in the final netlists, 38 macros | clean build, SLVT script |
+| Outline (goal fixed at RTL freeze) | engine at most 12,236 um2, top at most 67,418 um2 | 12,235.8 um2 (178.416 x 68.58 um), 67,417.9 um2 (367.2 x 183.6 um) | clean build, goals check |
+| Setup, func and bist, SS | 0 or better | engine +13.6 ps, top +68.0 ps | clean build |
+| Hold, every mode | 0 or better | engine +5.0 ps (FF), top +7.6 ps (FF) | clean build |
+| Port skew, SS | at most 50 ps | engine 20.6 ps, top 35.8 ps | clean build |
+| Clock-pin slew, TT | at most 60 ps | engine 23.8 ps, top 37.1 ps | clean build |
+| Static IR drop at peak | engine 0.7%, top 1.7% per rail | engine 0.48% (VSS), top 1.20% (VDD) | clean build |
+| IR drop at each engine placement, 1.25 times peak | at most 3% per rail | 2.07% at worst (u_engine2, VSS) | clean build, `make ir-placement` |
+| DRC, LVS, routing | no error | clean at both levels, 0 router markers | clean build |
+| Power, iterating window, TT | | engine 37.6 mW (macros 14.8), top 157.9 mW (engines and macros 156.3) | clean build |
+| Flat timing across the hierarchy | all modes closed | setup +14 ps (SS), hold +5 ps (FF), every mode | clean build, `make flat-timing` |
+| Standard-cell idle power | at most 15% of full load | 5.1% (4.88 mW idle against 96.6 mW iterating, TT) | clean build, `make idle-power` |
+| SLVT share | at most 32% | 0.8% of 142,550 cells | clean build, `make slvt` |
+| Memory BIST of 38 macros through the TAP | passes on the final netlist | passes, 38 of 38 macros | clean build, `make bist-gates` |
+| Scan shift through every chain | all chains | all 18 chains pass on the final netlists | clean build, scan-shift |
+| No unknown control output after reset | four-state run | passes, 43 control outputs | clean build, `make fourstate-gates` |
 
-Each figure names the commit whose files made it, and the run records under `runs/` give the details. Every SRAM timing and power figure rests on the kit's typical-only register-file views and is an estimate, and so does every top-level figure that rests on the engine's abstract.
+Every SRAM timing and power figure rests on the kit's typical-only register-file views and is an estimate, and so does every top-level figure that rests on the engine's abstract.
 
 ## Building
 
@@ -46,7 +48,8 @@ The repository needs the installed tools of the ASAP7 machine image: Yosys (with
 | `make place` | both levels through placement |
 | `make final abstract` | the engine's routed database, GDS, netlist, SPEF, and its LEF and Liberty for SS, TT and FF |
 | `make top-final top-image` | the top's routed database, GDS, netlist, SPEF and layout picture |
-| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and one SDC a mode for both levels, in build/handoff |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, one SDC a mode, and the scan and BIST descriptions (JSON) for both levels, in build/handoff |
+| `make handoff-check handoff-check-bad` | read-back checks of the hand-off views, and the bad cases that each must reject |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` at both levels and the project's own checks; takes hours |
 | `make flat-timing ir-placement idle-power bist-gates fourstate-gates` | the project's own checks on the sign-off outputs |
 | `python3 model/gen_cases.py` | regenerates the bench's test vectors in `tests/cases/` |
@@ -70,12 +73,17 @@ CI (`.ci/run`) runs `make ci`.
 
 ## Open items
 
-Closed: the specification and review table, the reference model and its cases, the RTL of both levels (frozen at b4782bc), the bench, coverage and mutants at both levels (all in CI), scan stitching and the shift simulation, routing of both levels with no router marker, the first full sign-off run of each level, the engine's sign-off (SIGNOFF PASS, commit 0d15fa0), and every check of the top but IR drop (commit 6dd381b).
+Closed: the specification and review table, the reference model and its cases, the RTL of both levels (frozen at b4782bc), the bench, coverage and mutants at both levels (all in CI), scan stitching and the shift simulation, routing of both levels with no router marker, sign-off of both levels (SIGNOFF PASS in the clean build of c81e0e4), the project's own checks on its outputs, the interface and integration documents, and the hand-off views with their scan and BIST descriptions and read-back checks.
 
 Open, in the order they will be worked:
 
 | Item | State |
 |---|---|
-| Top IR drop | 1.72% on VDD against 1.7%: the 2 um M9 straps alternate nets, so each pad meets only three straps of its own net; the grid needs more M9 or M8 metal of a bump's own net |
+| One uninterrupted `make signoff` | the clean build needed the steps listed in `runs/clean_build.rst`; the release build must run through at one commit |
+| Repeatability of the top | its clock-tree stage flips two or three cells from run to run (suspect: optimize_mirroring) |
+| Surviving mutants | checks for six survivors exist on branch bench-monitors but reach inside the design, which the design check rejects; five survivors are equivalent |
+| Liberty supply pins | write_timing_model gives VDD and VSS as plain inputs, not pg_pin groups |
+| Engine hold at FF | +5.0 ps, on the register-file read address; the next engine rebuild should raise the hold margin |
+| Release 1.0 | not yet made: `make handoff` from the release build, `signoff run --release`, the tag, and CI under 20 minutes (27 minutes when run beside the flow's runs, at six sign-off jobs) |
 
-The sign-off command is the only sign-off. The engine has given SIGNOFF PASS and the top has not.
+The sign-off command is the only sign-off. Both levels have given SIGNOFF PASS.
