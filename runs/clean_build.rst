@@ -31,9 +31,14 @@ The engine's verdict therefore comes from the run of the stopped attempt. Its re
 hashes, and every one equals the file that the clean build holds now (final.gds, final.odb, synth.v, the macro
 views, the RTL and the constraints), so the verdict is on these files. The run overlapped the rebuild of the
 engine's SPEF and GDS, whose new versions differ from the old only in the SPEF's date line and the GDS time stamps.
-A second engine run, alone and with its own output folder, was started on the same files at 20:33 (table below).
+A second engine run, alone and with its own output folder (``signoff run signoff/bpd_engine.toml -j 6 --out
+build/signoff/bpd_engine_repeat``), ran on the same files from 20:33 to 20:57 and gave SIGNOFF PASS, 29 checks,
+with the same 36 input hashes and every figure equal but the RTL simulation time.
 The top's report lists 45 inputs, all equal to the clean build's files, and its levels check read the engine's
 PASS on the same GDS.
+
+runs/signoff.csv holds the figures of these two runs, taken from their report.json files, so that the record
+check compares the next run with them; the old figures were within its 2% already (record 19 of 19 and 20 of 20).
 
 The README of this record's commit names the next step: ``make signoff`` from a clean checkout of one commit,
 run through without a stop, at the release.
