@@ -80,9 +80,11 @@ Placed cells             15,262         15,262
 
 The separate run's sign-off was stopped before its end, because the engine GDS in the development tree had been
 rewritten without time stamps after the engine's own run, so that the top read no power for the engines and its
-IR figure (0.27%) is void. The likely cause of the flips is optimize_mirroring at the end of the top's clock-tree
-stage, the only step there that the engine's stage does not have; two runs of the stage without it were started
-at 20:53 (result in the table at the end).
+IR figure (0.27%) is void. The cause is optimize_mirroring at the end of the top's clock-tree stage, the only step there that the engine's
+stage does not have: three runs of the stage with it, from one input, gave three databases, and two runs without
+it (20:53 to 21:02, 8 threads each, side by side) gave two identical databases. The step is taken out of
+flow/top/cts.tcl after this build, so the top must be rebuilt and signed off again at the release; the clean
+build's figures are those of the layout with the step.
 
 Results
 -------

@@ -520,8 +520,9 @@ source flow/read_sdc.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 50
+# optimize_mirroring is left out, because it flips other cells from run to
+# run on the same input and so the top's layout did not repeat.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 # supplies of the new cells

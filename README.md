@@ -4,7 +4,7 @@ Longan-BPD is a soft-syndrome belief-propagation decoder for two [[144,12,12]] b
 
 ![Routed top level: the four engines as abstracts, the window RAMs, the standard cells of the spine and channel, and the signal pins](runs/longan_bpd_design.png)
 
-Both levels are signed off at their targets. In the clean build of commit c81e0e4 (`make signoff` from a clean checkout with an empty build folder), `signoff run` gives SIGNOFF PASS for the engine `bpd_engine` and for the top `longan_bpd`, and every project script passes on the outputs (`runs/clean_build.rst`). That record also states what did not go to plan: the engine's verdict comes from a run that an earlier, stopped attempt had left going (its input hashes equal the clean build's files), the checkout moved to d750c47 before the top's run to drop the pending row, and the top's clock-tree stage does not yet repeat exactly. `signoff/pending` is empty. The RTL is frozen at commit b4782bc. The grid under the bumps is pictured in `runs/longan_bpd_grid.png`.
+Both levels are signed off at their targets. In the clean build of commit c81e0e4 (`make signoff` from a clean checkout with an empty build folder), `signoff run` gives SIGNOFF PASS for the engine `bpd_engine` and for the top `longan_bpd`, and every project script passes on the outputs (`runs/clean_build.rst`). That record also states what did not go to plan: the engine's verdict comes from a run that an earlier, stopped attempt had left going (its input hashes equal the clean build's files), the checkout moved to d750c47 before the top's run to drop the pending row, and the top's clock-tree stage did not repeat exactly (fixed after the build by leaving out optimize_mirroring). `signoff/pending` is empty. The RTL is frozen at commit b4782bc. The grid under the bumps is pictured in `runs/longan_bpd_grid.png`.
 
 ## Targets and results
 
@@ -80,7 +80,7 @@ Open, in the order they will be worked:
 | Item | State |
 |---|---|
 | One uninterrupted `make signoff` | the clean build needed the steps listed in `runs/clean_build.rst`; the release build must run through at one commit |
-| Repeatability of the top | its clock-tree stage flips two or three cells from run to run (suspect: optimize_mirroring) |
+| Repeatability of the top | optimize_mirroring flipped two or three cells from run to run in the top's clock-tree stage; it is now left out (two runs without it are identical), so the top needs a rebuild and sign-off at the release |
 | Surviving mutants | checks for six survivors exist on branch bench-monitors but reach inside the design, which the design check rejects; five survivors are equivalent |
 | Liberty supply pins | write_timing_model gives VDD and VSS as plain inputs, not pg_pin groups |
 | Engine hold at FF | +5.0 ps, on the register-file read address; the next engine rebuild should raise the hold margin |
