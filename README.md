@@ -84,6 +84,6 @@ Open, in the order they will be worked:
 | Surviving mutants | checks for six survivors exist on branch bench-monitors but reach inside the design, which the design check rejects; five survivors are equivalent |
 | Liberty supply pins | write_timing_model gives VDD and VSS as plain inputs, not pg_pin groups |
 | Engine hold at FF | +5.0 ps, on the register-file read address; the next engine rebuild should raise the hold margin |
-| Release 1.0 | not yet made: `make handoff` from the release build, `signoff run --release`, the tag, and CI under 20 minutes (27 minutes when run beside the flow's runs, at six sign-off jobs) |
+| Release 1.0 | not yet made: `make handoff` from the release build, `signoff run --release` and the tag. `make ci` (through `.ci/run`, empty HOME, new build folder) took 17 min 58 s at commit 75897ad on the development machine with nothing else running |
 
 The sign-off command is the only sign-off. Both levels have given SIGNOFF PASS.
