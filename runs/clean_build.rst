@@ -157,9 +157,9 @@ engine was not rebuilt for it alone.
 Surviving mutants
 -----------------
 
-The mutant runs of this build leave four survivors in the engine (28 of 30) and four in the top (26 of 30), the
-same as before. Five are equivalent by reading of the RTL; the other survivors show only at pins inside the
-design, and checks for them (binds on the clock-gate cells and the macro models) are kept on branch
+The mutant runs of this build leave, as before, two survivors of 30 in the engine's general draw and two of 20 in
+its control draw, and four of 30 and two of 20 in the top's. Four are equivalent by reading of the RTL, one (95)
+shows only in the last cycles of a reset, and the other five show only at pins inside the design, and checks for them (binds on the clock-gate cells and the macro models) are kept on branch
 bench-monitors, outside the bench, because the design check rejects a bench that reaches inside the design
 (``bench/inside``). With them compiled in, the counts were 30 of 30 (engine) and 28 of 30 (top).
 
