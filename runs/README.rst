@@ -298,3 +298,23 @@ fill. The register files have a typical view only, so every path that starts or 
      -
      -
      - clean_build.rst
+   * - grid study
+     - longan_bpd
+     - the second run's IR deck with layer resistances scaled, then the grid redrawn with M8 pairs every 6.25 um: 1.20%
+     -
+     -
+     -
+     -
+     -
+     -
+     - longan_bpd_signoff.rst
+   * - cts repeat
+     - longan_bpd
+     - clock-tree stage rerun from one input: three layouts with optimize_mirroring, two identical without it
+     -
+     -
+     -
+     -
+     -
+     -
+     - clean_build.rst

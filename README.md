@@ -12,28 +12,28 @@ Figures of the clean build of commit c81e0e4 unless the row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Slide time at maximum noise (bench_slide_cycles) | at most 3,000 cycles | 1,958 cycles | clean build, both levels' sign-off |
-| Bench runs, top level and engine | all pass | all pass, RTL and final netlists | clean build, bench and gatesim checks |
-| Coverage of lines and branches | 90% | 100% and 100% at both levels, four exclusions with reasons | clean build |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30 and 18 of 20; engine 28 of 30 and 18 of 20 | clean build |
-| Engine cells | about 27,000 (first estimate 24,000, ceiling 48,000) | 26,887 after synthesis, 31,822 placed | clean build |
-| Top's own cells | about 9,500 (first estimate 14,000, ceiling 28,000) | 9,479 after synthesis, 15,262 placed | clean build |
-| Whole design | about 117,000 cells, 38 macros | 142,550 cells in the final netlists, 38 macros | clean build, SLVT script |
-| Outline (goal fixed at RTL freeze) | engine at most 12,236 um2, top at most 67,418 um2 | 12,235.8 um2 (178.416 x 68.58 um), 67,417.9 um2 (367.2 x 183.6 um) | clean build, goals check |
-| Setup, func and bist, SS | 0 or better | engine +13.6 ps, top +68.0 ps | clean build |
-| Hold, every mode | 0 or better | engine +5.0 ps (FF), top +7.6 ps (FF) | clean build |
-| Port skew, SS | at most 50 ps | engine 20.6 ps, top 35.8 ps | clean build |
-| Clock-pin slew, TT | at most 60 ps | engine 23.8 ps, top 37.1 ps | clean build |
-| Static IR drop at peak | engine 0.7%, top 1.7% per rail | engine 0.48% (VSS), top 1.20% (VDD) | clean build |
-| IR drop at each engine placement, 1.25 times peak | at most 3% per rail | 2.07% at worst (u_engine2, VSS) | clean build, `make ir-placement` |
-| DRC, LVS, routing | no error | clean at both levels, 0 router markers | clean build |
-| Power, iterating window, TT | | engine 37.6 mW (macros 14.8), top 157.9 mW (engines and macros 156.3) | clean build |
-| Flat timing across the hierarchy | all modes closed | setup +14 ps (SS), hold +5 ps (FF), every mode | clean build, `make flat-timing` |
-| Standard-cell idle power | at most 15% of full load | 5.1% (4.88 mW idle against 96.6 mW iterating, TT) | clean build, `make idle-power` |
-| SLVT share | at most 32% | 0.8% of 142,550 cells | clean build, `make slvt` |
-| Memory BIST of 38 macros through the TAP | passes on the final netlist | passes, 38 of 38 macros | clean build, `make bist-gates` |
-| Scan shift through every chain | all chains | all 18 chains pass on the final netlists | clean build, scan-shift |
-| No unknown control output after reset | four-state run | passes, 43 control outputs | clean build, `make fourstate-gates` |
+| Slide time at maximum noise (bench_slide_cycles) | at most 3,000 cycles | 1,958 cycles | clean build of c81e0e4, both levels' sign-off |
+| Bench runs, top level and engine | all pass | all pass, RTL and final netlists | clean build of c81e0e4, bench and gatesim checks |
+| Coverage of lines and branches | 90% | 100% and 100% at both levels, four exclusions with reasons | clean build, c81e0e4 |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30 and 18 of 20; engine 28 of 30 and 18 of 20 | clean build, c81e0e4 |
+| Engine cells | about 27,000 (first estimate 24,000, ceiling 48,000) | 26,887 after synthesis, 31,822 placed | clean build, c81e0e4 |
+| Top's own cells | about 9,500 (first estimate 14,000, ceiling 28,000) | 9,479 after synthesis, 15,262 placed | clean build, c81e0e4 |
+| Whole design | about 117,000 cells, 38 macros | 142,550 cells in the final netlists, 38 macros | clean build of c81e0e4, SLVT script |
+| Outline (goal fixed at RTL freeze) | engine at most 12,236 um2, top at most 67,418 um2 | 12,235.8 um2 (178.416 x 68.58 um), 67,417.9 um2 (367.2 x 183.6 um) | clean build of c81e0e4, goals check |
+| Setup, func and bist, SS | 0 or better | engine +13.6 ps, top +68.0 ps | clean build, c81e0e4 |
+| Hold, every mode | 0 or better | engine +5.0 ps (FF), top +7.6 ps (FF) | clean build, c81e0e4 |
+| Port skew, SS | at most 50 ps | engine 20.6 ps, top 35.8 ps | clean build, c81e0e4 |
+| Clock-pin slew, TT | at most 60 ps | engine 23.8 ps, top 37.1 ps | clean build, c81e0e4 |
+| Static IR drop at peak | engine 0.7%, top 1.7% per rail | engine 0.48% (VSS), top 1.20% (VDD) | clean build, c81e0e4 |
+| IR drop at each engine placement, 1.25 times peak | at most 3% per rail | 2.07% at worst (u_engine2, VSS) | clean build of c81e0e4, `make ir-placement` |
+| DRC, LVS, routing | no error | clean at both levels, 0 router markers | clean build, c81e0e4 |
+| Power, iterating window, TT | | engine 37.6 mW (macros 14.8), top 157.9 mW (engines and macros 156.3) | clean build, c81e0e4 |
+| Flat timing across the hierarchy | all modes closed | setup +14 ps (SS), hold +5 ps (FF), every mode | clean build of c81e0e4, `make flat-timing` |
+| Standard-cell idle power | at most 15% of full load | 5.1% (4.88 mW idle against 96.6 mW iterating, TT) | clean build of c81e0e4, `make idle-power` |
+| SLVT share | at most 32% | 0.8% of 142,550 cells | clean build of c81e0e4, `make slvt` |
+| Memory BIST of 38 macros through the TAP | passes on the final netlist | passes, 38 of 38 macros | clean build of c81e0e4, `make bist-gates` |
+| Scan shift through every chain | all chains | all 18 chains pass on the final netlists | clean build of c81e0e4, scan-shift |
+| No unknown control output after reset | four-state run | passes, 43 control outputs | clean build of c81e0e4, `make fourstate-gates` |
 
 Every SRAM timing and power figure rests on the kit's typical-only register-file views and is an estimate, and so does every top-level figure that rests on the engine's abstract.
 
