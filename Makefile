@@ -10,6 +10,7 @@ include scripts/checks.mk
 include scripts/bist_gates.mk
 include scripts/own.mk
 include scripts/handoff.mk
+include scripts/monitors.mk
 
 ENGINE ?= build/bpd_engine
 TOP ?= build/longan_bpd
@@ -239,7 +240,7 @@ FORCE:
 # side by side on the final netlists, each into a log of its own. Every step
 # runs after a failure too, and the target fails at the end if any did.
 # Threads: the top build 8 and the engine run 4; the own checks 4 (flat
-# timing), 4 (idle power) and one each for the rest.
+# timing), 4 (idle power), two for the monitors and one each for the rest.
 SIGNOFF_ENGINE_JOBS ?= 4
 SIGNOFF_RUN_JOBS ?= 6
 SIGNOFF_LOGS := build/logs
@@ -260,12 +261,14 @@ signoff:
 	  $(foreach check,$(OWN_CHECKS),"$(check)=$(MAKE) $(check)") \
 	  "slvt=$(MAKE) slvt CHECK_NETLISTS='$(FINAL_TOP_NETLIST) $(FINAL_ENGINE_NETLIST)'" \
 	  "scan-shift=$(MAKE) -f scripts/scan.mk scan-shift SCAN_DB=final" \
-	  "handoff-check=$(MAKE) handoff-check handoff-check-bad" || failed=1; \
+	  "handoff-check=$(MAKE) handoff-check handoff-check-bad" \
+	  "monitors=$(MAKE) monitors monitors-bad" || failed=1; \
 	exit $$failed
 
 # hand-off views
 # GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and one SDC a mode for
-# each level, gathered from the final databases.
+# each level, gathered from the final databases. write_timing_model gives
+# VDD and VSS as plain inputs, so the Liberty copies get them as pg_pin groups.
 HANDOFF := build/handoff
 MODES := func shift bist
 TOP_VIEWS := $(TOP)/longan_bpd.lef $(foreach corner,ss tt ff,$(TOP)/longan_bpd_$(corner).lib)
@@ -301,8 +304,11 @@ handoff: $(ENGINE_VIEWS) $(TOP_VIEWS) $(ENGINE)/final.gds $(TOP)/final.gds \
 	  cp $$folder/final.gds $(HANDOFF)/$$level.gds; \
 	  cp $$folder/final.v $(HANDOFF)/$$level.v; \
 	  cp $$folder/final.spef $(HANDOFF)/$$level.spef; \
-	  cp $$folder/$$level.lef $$folder/$${level}_ss.lib $$folder/$${level}_tt.lib \
-	    $$folder/$${level}_ff.lib $(HANDOFF)/; \
+	  cp $$folder/$$level.lef $(HANDOFF)/; \
+	  for corner in ss tt ff; do \
+	    $(PYTHON) scripts/handoff/liberty_supplies.py --lef $$folder/$$level.lef \
+	      --output $(HANDOFF)/$${level}_$$corner.lib $$folder/$${level}_$$corner.lib; \
+	  done; \
 	done
 	$(MAKE) -f scripts/scan.mk scan-describe SCAN_DB=final
 	$(MAKE) handoff-scan handoff-bist

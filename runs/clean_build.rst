@@ -159,12 +159,15 @@ Surviving mutants
 
 The mutant runs of this build leave, as before, two survivors of 30 in the engine's general draw and two of 20 in
 its control draw, and four of 30 and two of 20 in the top's. Four are equivalent by reading of the RTL, one (95)
-shows only in the last cycles of a reset, and the other five show only at pins inside the design, and checks for them (binds on the clock-gate cells and the macro models) are kept on branch
-bench-monitors, outside the bench, because the design check rejects a bench that reaches inside the design
-(``bench/inside``). With them compiled in, the counts were 30 of 30 (engine) and 28 of 30 (top).
+shows only in the last cycles of a reset, and the other five show only at pins inside the design. The bench may not
+reach inside the design (design check ``bench/inside``), so those five are checked by the white-box monitors of
+``make monitors`` (tests/monitors), which are bound into the RTL and compiled with the unchanged bench outside
+the sign-off run. ``make monitors-bad`` applies each of the five changes as a patch to a copy of the RTL, and each
+was caught by its monitor (run of 2026-12-23 in the development tree, about 10 minutes). The sign-off command's
+mutant counts do not include the monitors.
 
 ====  ======  ===========================================================  =================================================
-No.   Level   Change                                                       Reason it survives
+No.   Level   Change                                                       Reason it survives, or the monitor that catches it
 ====  ======  ===========================================================  =================================================
 2     top     bpd_writeback.sv:273, bit 2 of the saturation constant       equivalent: stored posteriors never reach -511;
                                                                            -507 has the same sign
@@ -176,9 +179,9 @@ No.   Level   Change                                                       Reaso
                                                                            while sts_busy is high
 95    engine  bpd_commit.sv:85, '~cmt_valid' stuck at 0 in load_beat      shows only as a beat in the last cycles of a
                                                                            reset, which the frame accumulation ignores
-8     engine  bpd_layer_issue.sv:83, layer_boundary stuck at 0             caught by the bank-address check (inside)
-29    engine  bpd_layer_issue.sv:94, reset constant of stage_valid         caught by the no-write-after-reset check (inside)
-18    top     bpd_ram_256x64.sv:36, bist_clear_q stuck at 1                caught only with a planted macro fault (inside)
-23    top     bpd_clock_gate.sv:8, scan_enable stuck at 1                  caught by the clock-gate SE check (inside)
-92    top     bpd_window_buffer.sv:179, 'write_valid && !halt' stuck at 1  caught by the RAM access-order check (inside)
+8     engine  bpd_layer_issue.sv:83, layer_boundary stuck at 0             monitors: boundary layer's bank read
+29    engine  bpd_layer_issue.sv:94, reset constant of stage_valid         monitors: stage tag in the cycle after reset
+18    top     bpd_ram_256x64.sv:36, bist_clear_q stuck at 1                monitors: planted stuck bit not flagged
+23    top     bpd_clock_gate.sv:8, scan_enable stuck at 1                  monitors: gated clock with both enables low
+92    top     bpd_window_buffer.sv:179, 'write_valid && !halt' stuck at 1  monitors: window RAM write without a beat
 ====  ======  ===========================================================  =================================================

@@ -20,7 +20,7 @@ HANDOFF_MODES := func shift bist
 
 .PHONY: handoff-scan handoff-bist handoff-check handoff-check-views handoff-check-spef handoff-check-gds \
 	handoff-check-scan handoff-check-bad handoff-views-bad handoff-spef-bad handoff-gds-bad handoff-scan-bad \
-	handoff-bist-bad
+	handoff-bist-bad handoff-supplies-bad
 
 # scan description
 # The chain files come from the scan description stage and are not made
@@ -102,7 +102,8 @@ define expect_findings
 	done < $(HANDOFF_BAD)/$(1)
 endef
 
-handoff-check-bad: handoff-views-bad handoff-spef-bad handoff-gds-bad handoff-scan-bad handoff-bist-bad
+handoff-check-bad: handoff-views-bad handoff-supplies-bad handoff-spef-bad handoff-gds-bad handoff-scan-bad \
+		handoff-bist-bad
 	@echo "every hand-off check rejected its bad case as expected"
 
 handoff-views-bad:
@@ -118,6 +119,23 @@ handoff-views-bad:
 	$(call expect_findings,expect_views.txt,$(HANDOFF_BAD_OUT)/views/openroad.log)
 	$(call expect_findings,expect_views.txt,$(HANDOFF_BAD_OUT)/views/sta.log)
 	@echo "the views check rejected the renamed Liberty pin in openroad and sta as expected"
+
+# The TT view's ground pg_pin takes the power voltage, and the FF view is
+# the flow's own, whose supplies are plain input pins.
+handoff-supplies-bad:
+	@mkdir -p $(HANDOFF_BAD_OUT)/supplies
+	cp $(HANDOFF)/bpd_engine_ss.lib $(HANDOFF_BAD_OUT)/supplies/
+	cp $(ENGINE)/bpd_engine_ff.lib $(HANDOFF_BAD_OUT)/supplies/
+	sed '/pg_pin("VSS")/,/}/s/voltage_name : "VSS"/voltage_name : "VDD"/' $(HANDOFF)/bpd_engine_tt.lib \
+	  > $(HANDOFF_BAD_OUT)/supplies/bpd_engine_tt.lib
+	! $(call VIEW_INPUTS,$(HANDOFF),$(HANDOFF_BAD_OUT)/supplies) $(OPENROAD) -no_init -no_splash -exit \
+	  $(HANDOFF_SCRIPTS)/check_views.tcl > $(HANDOFF_BAD_OUT)/supplies/openroad.log 2>&1
+	! $(call VIEW_INPUTS,$(HANDOFF),$(HANDOFF_BAD_OUT)/supplies) $(STA) -no_init -no_splash -exit \
+	  $(HANDOFF_SCRIPTS)/check_views.tcl > $(HANDOFF_BAD_OUT)/supplies/sta.log 2>&1
+	grep -e '^error' -e 'HANDOFF VIEWS' $(HANDOFF_BAD_OUT)/supplies/openroad.log $(HANDOFF_BAD_OUT)/supplies/sta.log
+	$(call expect_findings,expect_supplies.txt,$(HANDOFF_BAD_OUT)/supplies/openroad.log)
+	$(call expect_findings,expect_supplies.txt,$(HANDOFF_BAD_OUT)/supplies/sta.log)
+	@echo "the views check rejected the wrong voltage_name and the missing pg_pins in openroad and sta as expected"
 
 handoff-spef-bad:
 	@mkdir -p $(HANDOFF_BAD_OUT)/spef

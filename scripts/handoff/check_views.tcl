@@ -118,21 +118,90 @@ if {$reference eq ""} {
   error "no Liberty view of $block to check"
 }
 
-# write_timing_model gives the supply pins as plain inputs without a
-# pg_pin group, so they are set apart where the LEF names them supplies.
-set supplies {}
+# supply pins
+# OpenSTA gives no access to voltage_map, voltage_name or the related
+# pins, so these are read from the text of each view.
+proc supply_pins {cell} {
+  set pins {}
+  set iterator [$cell liberty_port_iterator]
+  while {[$iterator has_next]} {
+    set port [$iterator next]
+    if {[$port is_pwr_gnd]} {
+      dict set pins [$port name] [get_property $port direction]
+    }
+  }
+  $iterator finish
+  return $pins
+}
+
+proc check_supply_text {path supplies} {
+  set source [open $path]
+  set text [read $source]
+  close $source
+  set voltages {}
+  foreach {- name value} [regexp -all -inline {voltage_map\s*\(\s*(\w+)\s*,\s*([-+0-9.eE]+)\s*\)} $text] {
+    dict set voltages $name $value
+  }
+  if {![regexp {nom_voltage\s*:\s*([-+0-9.eE]+)} $text - nominal]} {
+    set nominal 0.7
+  }
+  set expected [dict create power $nominal ground 0.0]
+  dict for {pin type} $supplies {
+    set pattern [string map [list PIN $pin] {pg_pin\s*\(\s*"?PIN"?\s*\)\s*\{[^\}]*voltage_name\s*:\s*"?(\w+)"?}]
+    if {![regexp $pattern $text - name]} {
+      complain "[file tail $path]: pg_pin $pin has no voltage_name"
+    } elseif {![dict exists $voltages $name]} {
+      complain "[file tail $path]: pg_pin $pin has voltage_name $name, which no voltage_map names"
+    } elseif {[dict get $voltages $name] != [dict get $expected $type]} {
+      complain "[file tail $path]: $type pin $pin has voltage_name $name at [dict get $voltages $name] V,\
+        not [dict get $expected $type] V"
+    }
+    set pattern [string map [list TYPE $type PIN $pin] {related_TYPE_pin\s*:\s*"?PIN"?\s*;}]
+    set related [regexp -all $pattern $text]
+    set signals [regexp -all {\mpin\s*\(} $text]
+    if {$related != $signals} {
+      complain "[file tail $path]: $related of $signals signal pins have related_${type}_pin $pin"
+    }
+  }
+}
+
+set reference_supplies ""
+foreach corner $corners {
+  set cell [get_lib_cells -quiet ${block}_$corner/$block]
+  if {$cell eq ""} {
+    continue
+  }
+  set supplies [supply_pins $cell]
+  if {[lsort [dict values $supplies]] ne {ground power}} {
+    complain "${block}_$corner has supply pins {$supplies}, not one power and one ground pg_pin"
+    continue
+  }
+  check_supply_text $::env(ENGINE_VIEWS)/${block}_$corner.lib $supplies
+  if {$reference_supplies eq ""} {
+    set reference_supplies $supplies
+    set supply_corner $corner
+  } elseif {$supplies ne $reference_supplies} {
+    complain "the supply pins of ${block}_$corner differ from those of ${block}_$supply_corner"
+  }
+}
+puts "$tool: supply pins of $block: $reference_supplies"
+
 if {$tool eq "openroad"} {
   set master [[ord::get_db] findMaster $block]
   if {$master ne "NULL"} {
     foreach mterm [$master getMTerms] {
-      if {[$mterm getSigType] in {POWER GROUND} && [dict exists $reference [$mterm getName]]} {
-        lappend supplies [$mterm getName]
-        set reference [dict remove $reference [$mterm getName]]
+      set type [string tolower [$mterm getSigType]]
+      if {$type ni {power ground}} {
+        continue
+      }
+      set name [$mterm getName]
+      if {[dict exists $reference $name]} {
+        complain "supply pin $name of the LEF is a plain $type pin in the Liberty views"
+        set reference [dict remove $reference $name]
+      } elseif {![dict exists $reference_supplies $name] || [dict get $reference_supplies $name] ne $type} {
+        complain "$type pin $name of the LEF is not a $type pg_pin of the Liberty views"
       }
     }
-  }
-  if {[llength $supplies] > 0} {
-    puts "note: the Liberty views give the supply pins [join [lsort $supplies] {, }] as plain input pins"
   }
 }
 
