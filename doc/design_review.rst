@@ -136,7 +136,7 @@ R11 to R14 from a second reading of the fixed plan. Every fix is part of
 
 R15 and R16 were found by the testbench. Every bench run named above passes
 on the RTL (signoff run --only design,bench,mutants, commit bb80ed2). R1, R5,
-R9 and R10 are shown by the clean build of commit c81e0e4: the sign-off timing,
+R9 and R10 are shown by the release build of commit 329739a: the sign-off timing,
 power and ir checks pass at both levels, the IR-per-placement script reads
 2.07% at worst against 3%, and the idle-power script reads 5.1% of full load.
 The top grid that meets R10 differs from the one planned here: M9 straps are

@@ -9,15 +9,16 @@ MX in the upper row, so that every engine's pin edge faces the spine. The
 ports, registers and reset outcomes are specified in :doc:`interface`, and the
 floorplan, clocking and budgets are derived in :doc:`specification`.
 
-The runs of record are the clean build of commit c81e0e4, which is ``make
-signoff`` from a clean checkout with an empty build folder, and every figure in
-this document comes from it. Both levels give SIGNOFF PASS on its outputs (the
-run record in the repository's runs folder gives how the engine's run was
-made). The project's own checks pass
-on its outputs: flat timing, IR drop at each engine placement, standard-cell
-idle power (5.1% of full load, limit 15%), memory BIST and the four-state run
-on the final netlists, scan shift through every chain, and the SLVT share
-(0.8% of 142,550 cells, limit 32%).
+The runs of record are the release build of commit 329739a, which is ``make
+signoff`` from a clean checkout with an empty build folder, run through in one
+piece, and every figure in this document comes from it. Both levels give
+SIGNOFF PASS on its outputs, with and without the release bars. The project's
+own checks pass on its outputs: flat timing, IR drop at each engine placement,
+standard-cell idle power (5.1% of full load, limit 15%), memory BIST and the
+four-state run on the final netlists, scan shift through every chain, and the
+SLVT share (0.8% of 142,652 cells, limit 32%). The hand-off views of release
+1.0 were gathered from that build by the release commit's ``make handoff``,
+which adds the supply pins to the Liberty copies.
 
 Hand-off views
 --------------
@@ -108,9 +109,21 @@ does not have.
 
 The models hold timing arcs only (setup and hold at each input, clock to
 output, and the clock tree's minimum and maximum path), with no power or
-leakage. VDD and VSS are plain input pins of zero capacitance, not pg_pin
-groups, in the engine's models and in the top's. The top's models rest on the
-engine's models for every path that crosses an engine.
+leakage. The top's models rest on the engine's models for every path that
+crosses an engine.
+
+write_timing_model gives VDD and VSS as plain input pins, so ``make handoff``
+passes every model through scripts/handoff/liberty_supplies.py on its way to
+build/handoff. The hand-off copies carry a voltage_map for VDD at the corner's
+nominal voltage and for VSS at 0 V, both pins as pg_pin groups of type
+primary_power and primary_ground, and VDD and VSS as the related power and
+ground pins of every signal pin. The supply names come from the USE POWER and
+USE GROUND pins of the level's LEF, and the timing arcs are unchanged. The
+flow's own models in the build folders, on which the top is built and signed
+off, keep the plain pins. ``make handoff-check`` confirms the pg_pin groups,
+voltages and related pins of the engine's models and reads them in OpenROAD and
+OpenSTA linked to the top's netlist. The top's own models are converted the
+same way, and no check reads them.
 
 Parasitics and corners
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -295,7 +308,7 @@ The scan ports take 40% of their clock's period on each side, and the TAP
 pins in shift take the same 4.0 ns. The engine gives 40% of the period to the
 outside at every port (0.4 ns in func and bist, 4.0 ns in shift), because each
 of its ports is met by a top register across the spine. The skew of the port
-registers at SS is 35.8 ps on clk_core at the top and 20.6 ps at the engine,
+registers at SS is 37.8 ps on clk_core at the top and 20.6 ps at the engine,
 against a limit of 50 ps.
 
 .. list-table::
@@ -310,12 +323,12 @@ against a limit of 50 ps.
      - +5,462.7 ps
      - +5.0 ps
    * - Top sign-off, engines as their Liberty models
-     - +68.0 ps
-     - +97.2 ps
-     - +7.6 ps
+     - +69.0 ps
+     - +108.9 ps
+     - +7.8 ps
    * - Flat timing, both final netlists with their SPEF
      - +14 ps
-     - +93 ps
+     - +105 ps
      - +5 ps
 
 Timing exceptions
@@ -491,8 +504,8 @@ grid stage).
 .. figure:: ../runs/longan_bpd_grid.png
 
    M8 and M9 supply straps of longan_bpd under the 28 bumps, with the
-   outlines of the four engines, from the final database of the clean build of
-   commit c81e0e4.
+   outlines of the four engines, from the final database of the release build of
+   commit 329739a.
 
 IR drop
 ~~~~~~~
@@ -766,9 +779,10 @@ Known limits and what was not run
    * - The macros ship no layout
      - they are empty cells in both GDS files, and DRC and LVS read them as
        their LEF pins
-   * - The Liberty models, written by write_timing_model, carry VDD and VSS as
-       plain input pins, not pg_pin groups
-     - a tool that needs supply pins from Liberty must take them from the LEF
+   * - The supply pins of the hand-off Liberty models are added from the LEF
+       after write_timing_model
+     - no power-aware tool has read them; OpenSTA and OpenROAD ignore
+       voltage_map and related pins, which a text check reads instead
    * - No Liberty model carries power or leakage
      - the block's power comes from sign-off's power check on the netlists and
        SPEF
@@ -792,10 +806,10 @@ Known limits and what was not run
      - the scan paths are covered by the scan-shift simulation only
    * - Power activity comes from a run without cell delays
      - glitch power is left out
-   * - The scan and BIST descriptions and the read-back checks of the views
-       were added after commit c81e0e4
-     - they were not part of its ``make signoff``; they were made and run
-       afterwards with the scripts of commit a5665b3 on that build's views,
-       and every read-back check passed
+   * - The Liberty supply pins and the white-box monitors were added after
+       commit 329739a
+     - they were not part of its ``make signoff``; ``make handoff``, its
+       read-back checks and the monitors ran from the release commit on that
+       build's outputs
    * - No boundary-scan register, because the block has no I/O cells
      - EXTEST and SAMPLE/PRELOAD are not provided

@@ -318,3 +318,33 @@ fill. The register files have a typical view only, so every path that starts or 
      -
      -
      - clean_build.rst
+   * - release build, signoff
+     - bpd_engine
+     - ``make signoff`` from a clean checkout of 329739a, run through; SIGNOFF PASS, and PASS with --release
+     - +13.6
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0 markers, deck clean
+     - 4,582 (standard cells)
+     - release_build.rst
+   * - release build, signoff
+     - longan_bpd
+     - the same make, top without optimize_mirroring; SIGNOFF PASS, and PASS with --release, IR 1.20%
+     - +69.0
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 0 markers, deck clean
+     - 2,329 (standard cells)
+     - release_build.rst
+   * - release build, own checks
+     - both
+     - flat timing, IR per placement (2.07%), idle power (5.1%), BIST, four-state, scan shift, SLVT, hand-off, all pass
+     - +14 (flat)
+     - 0
+     - +5 (flat, FF)
+     -
+     -
+     -
+     - release_build.rst

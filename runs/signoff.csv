@@ -21,16 +21,16 @@ longan_bpd,bench_idle_start_ns,8214.4
 longan_bpd,bench_iterate_end_ns,7973.4
 longan_bpd,bench_iterate_start_ns,6457.3
 longan_bpd,bench_slide_cycles,1958
-longan_bpd,cell_area_um2,2321.46
+longan_bpd,cell_area_um2,2329.11
 longan_bpd,core_area_um2,67219.6
 longan_bpd,die_area_um2,67417.9
 longan_bpd,excepted_endpoints,838
 longan_bpd,exceptions,13
-longan_bpd,hold_slack_ns,0.007649
+longan_bpd,hold_slack_ns,0.00779
 longan_bpd,max_delays_ns,1
 longan_bpd,period_ns,1
-longan_bpd,power_mw,157.869
-longan_bpd,setup_slack_ns,0.06797
+longan_bpd,power_mw,157.872
+longan_bpd,setup_slack_ns,0.068976
 longan_bpd,synth_cells,9479
 longan_bpd,timed_endpoints,19024
-longan_bpd,wire_length_um,121026
+longan_bpd,wire_length_um,120812

@@ -4,36 +4,36 @@ Longan-BPD is a soft-syndrome belief-propagation decoder for two [[144,12,12]] b
 
 ![Routed top level: the four engines as abstracts, the window RAMs, the standard cells of the spine and channel, and the signal pins](runs/longan_bpd_design.png)
 
-Both levels are signed off at their targets. In the clean build of commit c81e0e4 (`make signoff` from a clean checkout with an empty build folder), `signoff run` gives SIGNOFF PASS for the engine `bpd_engine` and for the top `longan_bpd`, and every project script passes on the outputs (`runs/clean_build.rst`). That record also states what did not go to plan: the engine's verdict comes from a run that an earlier, stopped attempt had left going (its input hashes equal the clean build's files), the checkout moved to d750c47 before the top's run to drop the pending row, and the top's clock-tree stage did not repeat exactly (fixed after the build by leaving out optimize_mirroring). `signoff/pending` is empty. The RTL is frozen at commit b4782bc. The grid under the bumps is pictured in `runs/longan_bpd_grid.png`.
+Release 1.0 (tag v1.0) is signed off at its targets. `make signoff` from a clean checkout of commit 329739a, with an empty build folder on a new machine, ran through in one piece (22:01 to 02:48 UTC): `signoff run` gives SIGNOFF PASS for the engine `bpd_engine` and for the top `longan_bpd`, `signoff run --release` gives SIGNOFF PASS at both levels on the same outputs, and every project script passes (`runs/release_build.rst`). `signoff/pending` is empty. The RTL is frozen at commit b4782bc. The commits from 329739a to v1.0 change no design, constraint, flow or sign-off file: they add the pg_pin supplies of the hand-off Liberty copies, the white-box monitors, and the records, and `make handoff`, its read-back checks and the monitors ran from the release commit on that build. The grid under the bumps is pictured in `runs/longan_bpd_grid.png`.
 
 ## Targets and results
 
-Figures of the clean build of commit c81e0e4 unless the row names another run.
+Figures of the release build of commit 329739a unless the row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Slide time at maximum noise (bench_slide_cycles) | at most 3,000 cycles | 1,958 cycles | clean build of c81e0e4, both levels' sign-off |
-| Bench runs, top level and engine | all pass | all pass, RTL and final netlists | clean build of c81e0e4, bench and gatesim checks |
-| Coverage of lines and branches | 90% | 100% and 100% at both levels, four exclusions with reasons | clean build, c81e0e4 |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30 and 18 of 20; engine 28 of 30 and 18 of 20 | clean build, c81e0e4 |
-| Engine cells | about 27,000 (first estimate 24,000, ceiling 48,000) | 26,887 after synthesis, 31,822 placed | clean build, c81e0e4 |
-| Top's own cells | about 9,500 (first estimate 14,000, ceiling 28,000) | 9,479 after synthesis, 15,262 placed | clean build, c81e0e4 |
-| Whole design | about 117,000 cells, 38 macros | 142,550 cells in the final netlists, 38 macros | clean build of c81e0e4, SLVT script |
-| Outline (goal fixed at RTL freeze) | engine at most 12,236 um2, top at most 67,418 um2 | 12,235.8 um2 (178.416 x 68.58 um), 67,417.9 um2 (367.2 x 183.6 um) | clean build of c81e0e4, goals check |
-| Setup, func and bist, SS | 0 or better | engine +13.6 ps, top +68.0 ps | clean build, c81e0e4 |
-| Hold, every mode | 0 or better | engine +5.0 ps (FF), top +7.6 ps (FF) | clean build, c81e0e4 |
-| Port skew, SS | at most 50 ps | engine 20.6 ps, top 35.8 ps | clean build, c81e0e4 |
-| Clock-pin slew, TT | at most 60 ps | engine 23.8 ps, top 37.1 ps | clean build, c81e0e4 |
-| Static IR drop at peak | engine 0.7%, top 1.7% per rail | engine 0.48% (VSS), top 1.20% (VDD) | clean build, c81e0e4 |
-| IR drop at each engine placement, 1.25 times peak | at most 3% per rail | 2.07% at worst (u_engine2, VSS) | clean build of c81e0e4, `make ir-placement` |
-| DRC, LVS, routing | no error | clean at both levels, 0 router markers | clean build, c81e0e4 |
-| Power, iterating window, TT | | engine 37.6 mW (macros 14.8), top 157.9 mW (engines and macros 156.3) | clean build, c81e0e4 |
-| Flat timing across the hierarchy | all modes closed | setup +14 ps (SS), hold +5 ps (FF), every mode | clean build of c81e0e4, `make flat-timing` |
-| Standard-cell idle power | at most 15% of full load | 5.1% (4.88 mW idle against 96.6 mW iterating, TT) | clean build of c81e0e4, `make idle-power` |
-| SLVT share | at most 32% | 0.8% of 142,550 cells | clean build of c81e0e4, `make slvt` |
-| Memory BIST of 38 macros through the TAP | passes on the final netlist | passes, 38 of 38 macros | clean build of c81e0e4, `make bist-gates` |
-| Scan shift through every chain | all chains | all 18 chains pass on the final netlists | clean build of c81e0e4, scan-shift |
-| No unknown control output after reset | four-state run | passes, 43 control outputs | clean build of c81e0e4, `make fourstate-gates` |
+| Slide time at maximum noise (bench_slide_cycles) | at most 3,000 cycles | 1,958 cycles | release build, both levels' sign-off |
+| Bench runs, top level and engine | all pass | all pass, RTL and final netlists | release build, bench and gatesim checks |
+| Coverage of lines and branches | 90% | 100% and 100% at both levels, four exclusions with reasons | release build |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30 and 18 of 20; engine 28 of 30 and 18 of 20 | release build |
+| Engine cells | about 27,000 (first estimate 24,000, ceiling 48,000) | 26,887 after synthesis, 31,822 placed | release build |
+| Top's own cells | about 9,500 (first estimate 14,000, ceiling 28,000) | 9,479 after synthesis, 15,364 placed | release build |
+| Whole design | about 117,000 cells, 38 macros | 142,652 cells in the final netlists, 38 macros | release build, SLVT script |
+| Outline (goal fixed at RTL freeze) | engine at most 12,236 um2, top at most 67,418 um2 | 12,235.8 um2 (178.416 x 68.58 um), 67,417.9 um2 (367.2 x 183.6 um) | release build, goals check |
+| Setup, func and bist, SS | 0 or better | engine +13.6 ps, top +69.0 ps | release build |
+| Hold, every mode | 0 or better | engine +5.0 ps (FF), top +7.8 ps (FF) | release build |
+| Port skew, SS | at most 50 ps | engine 20.6 ps, top 37.8 ps | release build |
+| Clock-pin slew, TT | at most 60 ps | engine 23.8 ps, top 35.1 ps | release build |
+| Static IR drop at peak | engine 0.7%, top 1.7% per rail | engine 0.48% (VSS), top 1.20% (VDD) | release build |
+| IR drop at each engine placement, 1.25 times peak | at most 3% per rail | 2.07% at worst (u_engine2, VSS) | release build, `make ir-placement` |
+| DRC, LVS, routing | no error | clean at both levels, 0 router markers | release build |
+| Power, iterating window, TT | | engine 37.6 mW (macros 14.8), top 157.9 mW (engines and macros 156.3) | release build |
+| Flat timing across the hierarchy | all modes closed | setup +14 ps (SS), hold +5 ps (FF), every mode | release build, `make flat-timing` |
+| Standard-cell idle power | at most 15% of full load | 5.1% (4.88 mW idle against 96.6 mW iterating, TT) | release build, `make idle-power` |
+| SLVT share | at most 32% | 0.8% of 142,652 cells | release build, `make slvt` |
+| Memory BIST of 38 macros through the TAP | passes on the final netlist | passes, 38 of 38 macros | release build, `make bist-gates` |
+| Scan shift through every chain | all chains | all 18 chains pass on the final netlists | release build, scan-shift |
+| No unknown control output after reset | four-state run | passes, 43 control outputs | release build, `make fourstate-gates` |
 
 Every SRAM timing and power figure rests on the kit's typical-only register-file views and is an estimate, and so does every top-level figure that rests on the engine's abstract.
 
@@ -48,10 +48,11 @@ The repository needs the installed tools of the ASAP7 machine image: Yosys (with
 | `make place` | both levels through placement |
 | `make final abstract` | the engine's routed database, GDS, netlist, SPEF, and its LEF and Liberty for SS, TT and FF |
 | `make top-final top-image` | the top's routed database, GDS, netlist, SPEF and layout picture |
-| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, one SDC a mode, and the scan and BIST descriptions (JSON) for both levels, in build/handoff |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF (with pg_pin supplies), netlist, SPEF, one SDC a mode, and the scan and BIST descriptions (JSON) for both levels, in build/handoff |
 | `make handoff-check handoff-check-bad` | read-back checks of the hand-off views, and the bad cases that each must reject |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` at both levels and the project's own checks; takes hours |
 | `make flat-timing ir-placement idle-power bist-gates fourstate-gates` | the project's own checks on the sign-off outputs |
+| `make monitors monitors-bad` | the bench's runs with white-box assertions bound into the RTL, and the five mutant patches that they must catch |
 | `python3 model/gen_cases.py` | regenerates the bench's test vectors in `tests/cases/` |
 
 CI (`.ci/run`) runs `make ci`.
@@ -73,17 +74,18 @@ CI (`.ci/run`) runs `make ci`.
 
 ## Open items
 
-Closed: the specification and review table, the reference model and its cases, the RTL of both levels (frozen at b4782bc), the bench, coverage and mutants at both levels (all in CI), scan stitching and the shift simulation, routing of both levels with no router marker, sign-off of both levels (SIGNOFF PASS in the clean build of c81e0e4), the project's own checks on its outputs, the interface and integration documents, and the hand-off views with their scan and BIST descriptions and read-back checks.
+Closed: the specification and review table, the reference model and its cases, the RTL of both levels (frozen at b4782bc), the bench, coverage and mutants at both levels (all in CI), scan stitching and the shift simulation, routing of both levels with no router marker, sign-off of both levels in one `make signoff` from a clean checkout (release build of 329739a), `signoff run --release` at both levels, the project's own checks on its outputs, the white-box monitors for the five survivors that show only inside the design, the interface and integration documents, and the hand-off views with pg_pin supplies, their scan and BIST descriptions and read-back checks.
 
-Open, in the order they will be worked:
+Open, and known weaknesses:
 
 | Item | State |
 |---|---|
-| One uninterrupted `make signoff` | the clean build needed the steps listed in `runs/clean_build.rst`; the release build must run through at one commit |
-| Repeatability of the top | optimize_mirroring flipped two or three cells from run to run in the top's clock-tree stage; it is now left out (two runs without it are identical), so the top needs a rebuild and sign-off at the release |
-| Surviving mutants | checks for six survivors exist on branch bench-monitors but reach inside the design, which the design check rejects; five survivors are equivalent |
-| Liberty supply pins | write_timing_model gives VDD and VSS as plain inputs, not pg_pin groups |
-| Engine hold at FF | +5.0 ps, on the register-file read address; the next engine rebuild should raise the hold margin |
-| Release 1.0 | not yet made: `make handoff` from the release build, `signoff run --release` and the tag. `make ci` (through `.ci/run`, empty HOME, new build folder) took 17 min 58 s at commit 75897ad on the development machine with nothing else running |
+| Engine hold at FF | +5.0 ps on the register-file read address (u_issue.stage_message_address[6]_reg to u_message_a.u_macro raddr_in[6]); flat timing reads the same +5 ps. The next engine rebuild should raise the hold margin at global route from 15 to 25 ps or give the ECO a +10 ps target |
+| Surviving mutants in the sign-off count | the bench may not reach inside the design, so the five survivors that the monitors catch still count as survivors there; four are equivalent and one shows only inside a reset (`runs/clean_build.rst`) |
+| Monitors | the bench never raises scan_en, so the scan half of the clock-gate monitors is not exercised, and the planted RAM fault acts after a BIST run rather than during one (`tests/monitors/README.rst`) |
+| Hand-off Liberty supplies | added from the LEF after write_timing_model; the top's own Liberty copies are converted but not read back, and no power-aware tool has read them |
+| Reset synchronizer | the bench's check that s_axis_tready is low in the first clk_in cycle after a 16-cycle core reset holds in simulation only, since a metastable first sample could carry it past the reset (`doc/interface.rst`) |
+| Repeat of the top | two runs of the top's clock-tree stage without optimize_mirroring were identical; a second full build of 329739a was not run |
+| CI time | `make ci` (through `.ci/run`, empty HOME, new build folder) took 17 min 58 s at commit 75897ad with nothing else running; at 77a2391 it passed in 41 min with 4 threads beside the release build, which is no timing figure |
 
 The sign-off command is the only sign-off. Both levels have given SIGNOFF PASS.
