@@ -17,10 +17,10 @@ Time (UTC)     Step
 23:20-00:02    the engine's ``signoff run -j 4`` in the background: SIGNOFF PASS, 29 checks
 23:20-01:38    the top from synthesis to GDS, its views and pictures, and ``make handoff``
 00:03-00:53    ``signoff run signoff/bpd_engine.toml --release -j 3 --out build/signoff/bpd_engine_release``,
-               started by hand beside the make: SIGNOFF PASS, 29 checks, release bars applied
+               started separately beside the make: SIGNOFF PASS, 29 checks, release bars applied
 01:38-02:25    the top's ``signoff run -j 6``: SIGNOFF PASS, 32 checks
-01:38-02:25    ``signoff run signoff/longan_bpd.toml --release -j 6 --out build/signoff/longan_bpd_release``, by
-               hand beside it: SIGNOFF PASS, 32 checks, release bars applied
+01:38-02:25    ``signoff run signoff/longan_bpd.toml --release -j 6 --out build/signoff/longan_bpd_release``,
+               started separately beside it: SIGNOFF PASS, 32 checks, release bars applied
 02:22-02:48    the project's own checks side by side, all pass; make exits 0
 =============  ===============================================================================================
 
@@ -113,5 +113,16 @@ What ran after the build
 
 The hand-off copies of the Liberty views get pg_pin supplies, and ``make monitors`` runs the white-box monitors,
 from commit 77a2391 on. Neither changes a design, constraint, flow or sign-off file, so neither was part of this
-make. After the make, the checkout moved to the release commit, and ``make handoff handoff-check
-handoff-check-bad`` and ``make monitors monitors-bad`` ran on this build's outputs: @AFTER@
+make. After the make, the checkout moved to commit d81707a, which adds only this build's records, and ``make handoff handoff-check
+handoff-check-bad`` and ``make monitors monitors-bad`` ran on this build's outputs from 02:50:
+
+- ``make handoff`` rebuilt no stage (every stage stamp was unchanged) and converted the six Liberty copies, 121
+  signal pins related to the supplies in the engine's and 133 in the top's;
+- the views, SPEF, GDS and scan read-back checks pass, and every bad case is rejected, the new supply case
+  included;
+- the top's converted Liberty copies were read once in OpenSTA outside any make target (137 pins at each corner, no error); no
+  check of the project reads them;
+- ``make monitors``: every one of the 11 runs passes with the monitors bound in, and the planted fault is flagged
+  (``window fault plant: stuck bit in word 255 of window RAM 0 read at 4665.9 ns, bist_fail 1``);
+- ``make monitors-bad``: each of the five survivor patches is caught by its monitor (``the monitors caught every mutant as
+  expected``), exit 0 at 03:04.
