@@ -12,28 +12,30 @@ Figures of the release build of commit 329739a unless the row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Slide time at maximum noise (bench_slide_cycles) | at most 3,000 cycles | 1,958 cycles | release build, both levels' sign-off |
-| Bench runs, top level and engine | all pass | all pass, RTL and final netlists | release build, bench and gatesim checks |
-| Coverage of lines and branches | 90% | 100% and 100% at both levels, four exclusions with reasons | release build |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30 and 18 of 20; engine 28 of 30 and 18 of 20 | release build |
-| Engine cells | about 27,000 (first estimate 24,000, ceiling 48,000) | 26,887 after synthesis, 31,822 placed | release build |
-| Top's own cells | about 9,500 (first estimate 14,000, ceiling 28,000) | 9,479 after synthesis, 15,364 placed | release build |
-| Whole design | about 117,000 cells, 38 macros | 142,652 cells in the final netlists, 38 macros | release build, SLVT script |
-| Outline (goal fixed at RTL freeze) | engine at most 12,236 um2, top at most 67,418 um2 | 12,235.8 um2 (178.416 x 68.58 um), 67,417.9 um2 (367.2 x 183.6 um) | release build, goals check |
-| Setup, func and bist, SS | 0 or better | engine +13.6 ps, top +69.0 ps | release build |
-| Hold, every mode | 0 or better | engine +5.0 ps (FF), top +7.8 ps (FF) | release build |
-| Port skew, SS | at most 50 ps | engine 20.6 ps, top 37.8 ps | release build |
-| Clock-pin slew, TT | at most 60 ps | engine 23.8 ps, top 35.1 ps | release build |
-| Static IR drop at peak | engine 0.7%, top 1.7% per rail | engine 0.48% (VSS), top 1.20% (VDD) | release build |
-| IR drop at each engine placement, 1.25 times peak | at most 3% per rail | 2.07% at worst (u_engine2, VSS) | release build, `make ir-placement` |
-| DRC, LVS, routing | no error | clean at both levels, 0 router markers | release build |
-| Power, iterating window, TT | | engine 37.6 mW (macros 14.8), top 157.9 mW (engines and macros 156.3) | release build |
-| Flat timing across the hierarchy | all modes closed | setup +14 ps (SS), hold +5 ps (FF), every mode | release build, `make flat-timing` |
-| Standard-cell idle power | at most 15% of full load | 5.1% (4.88 mW idle against 96.6 mW iterating, TT) | release build, `make idle-power` |
-| SLVT share | at most 32% | 0.8% of 142,652 cells | release build, `make slvt` |
-| Memory BIST of 38 macros through the TAP | passes on the final netlist | passes, 38 of 38 macros | release build, `make bist-gates` |
-| Scan shift through every chain | all chains | all 18 chains pass on the final netlists | release build, scan-shift |
-| No unknown control output after reset | four-state run | passes, 43 control outputs | release build, `make fourstate-gates` |
+| Slide time at maximum noise (bench_slide_cycles) | at most 3,000 cycles | 1,958 cycles | release build of 329739a, both levels' sign-off |
+| Bench runs, top level and engine | all pass | all pass, RTL and final netlists | release build of 329739a, bench and gatesim checks |
+| Coverage of lines and branches | 90% | 100% and 100% at both levels, four exclusions with reasons | release build of 329739a |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30 and 18 of 20; engine 28 of 30 and 18 of 20 | release build of 329739a |
+| Engine cells | about 27,000 (first estimate 24,000, ceiling 48,000) | 26,887 after synthesis, 31,822 placed | release build of 329739a |
+| Top's own cells | about 9,500 (first estimate 14,000, ceiling 28,000) | 9,479 after synthesis, 15,364 placed | release build of 329739a |
+| Whole design | about 117,000 cells, 38 macros | 142,652 cells in the final netlists, 38 macros | release build of 329739a, SLVT script |
+| Outline (goal fixed at RTL freeze) | engine at most 12,236 um2, top at most 67,418 um2 | 12,235.8 um2 (178.416 x 68.58 um), 67,417.9 um2 (367.2 x 183.6 um) | release build of 329739a, goals check |
+| Setup, func and bist, SS | 0 or better | engine +13.6 ps, top +69.0 ps | release build of 329739a |
+| Hold, every mode | 0 or better | engine +5.0 ps (FF), top +7.8 ps (FF) | release build of 329739a |
+| Port skew, SS | at most 50 ps | engine 20.6 ps, top 37.8 ps | release build of 329739a |
+| Clock-pin slew, TT | at most 60 ps | engine 23.8 ps, top 35.1 ps | release build of 329739a |
+| Static IR drop at peak | engine 0.7%, top 1.7% per rail | engine 0.48% (VSS), top 1.20% (VDD) | release build of 329739a |
+| IR drop at each engine placement, 1.25 times peak | at most 3% per rail | 2.07% at worst (u_engine2, VSS) | release build of 329739a, `make ir-placement` |
+| DRC, LVS, routing | no error | clean at both levels, 0 router markers | release build of 329739a |
+| Power, iterating window, TT | | engine 37.6 mW (macros 14.8), top 157.9 mW (engines and macros 156.3) | release build of 329739a |
+| Flat timing across the hierarchy | all modes closed | setup +14 ps (SS), hold +5 ps (FF), every mode | release build of 329739a, `make flat-timing` |
+| Standard-cell idle power | at most 15% of full load | 5.1% (4.88 mW idle against 96.6 mW iterating, TT) | release build of 329739a, `make idle-power` |
+| SLVT share | at most 32% | 0.8% of 142,652 cells | release build of 329739a, `make slvt` |
+| Memory BIST of 38 macros through the TAP | passes on the final netlist | passes, 38 of 38 macros | release build of 329739a, `make bist-gates` |
+| Scan shift through every chain | all chains | all 18 chains pass on the final netlists | release build of 329739a, scan-shift |
+| No unknown control output after reset | four-state run | passes, 43 control outputs | release build of 329739a, `make fourstate-gates` |
+| Release bars | `signoff run --release` passes at both levels | SIGNOFF PASS at both levels | release build of 329739a, release runs |
+| Survivors that show only inside the design | each caught by a test | 5 of 5 caught by the white-box monitors; 11 of 11 runs pass with them bound in | release build's RTL, commit d81707a, `make monitors monitors-bad` |
 
 Every SRAM timing and power figure rests on the kit's typical-only register-file views and is an estimate, and so does every top-level figure that rests on the engine's abstract.
 
