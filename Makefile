@@ -11,6 +11,7 @@ include scripts/bist_gates.mk
 include scripts/own.mk
 include scripts/handoff.mk
 include scripts/monitors.mk
+include eco/eco.mk
 
 ENGINE ?= build/bpd_engine
 TOP ?= build/longan_bpd
@@ -43,10 +44,12 @@ ENGINE_VIEWS := $(ENGINE)/bpd_engine.lef $(foreach corner,ss tt ff,$(ENGINE)/bpd
 # stage stamps
 # A stamp holds the hash of its stage's inputs and is rewritten only when
 # that hash changes, so a stage reruns on new content and never on a new date.
+# Each make writes its own temporary file, since two makes can check one
+# stamp at once.
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+	@new=$@.$$$$; sha256sum $(filter-out FORCE,$^) | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$@: inputs changed"; fi
 endef
 
 # one stage: level, script, output, extra environment
@@ -215,7 +218,11 @@ SIGNOFF_JOBS ?= 12
 
 ci: ci-signoff ci-flow ci-early ci-checks
 
+# The ECO's configurations name layouts that CI does not build, so CI only
+# reads them.
 ci-signoff:
+	signoff validate signoff/bpd_engine_eco.toml
+	signoff validate signoff/longan_bpd_eco.toml
 	signoff run signoff/bpd_engine.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/ci/bpd_engine
 	signoff run signoff/longan_bpd.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/ci/longan_bpd
 
@@ -234,41 +241,57 @@ images: $(ENGINE)/4_place.odb $(TOP)/4_place.odb
 FORCE:
 
 # full sign-off
-# Both levels are built to GDS. The engine's sign-off run overlaps the top's
-# build, which only reads the engine's views; the top's run follows, since its
-# levels check reads the engine's verdict. The project's own checks then run
-# side by side on the final netlists, each into a log of its own. Every step
-# runs after a failure too, and the target fails at the end if any did.
-# Threads: the top build 8 and the engine run 4; the own checks 4 (flat
+# Release 1.0 is built to GDS at both levels, and the hold ECO runs on its
+# routed engine beside the top's build, which reads only release 1.0's views.
+# The sign-off runs of both releases overlap the top's build, and each top
+# run follows its engine's, since its levels check reads the engine's
+# verdict. The project's own checks then run side by side on the ECO's final
+# netlists, each into a log of its own. Every step runs after a failure too,
+# and the target fails at the end if any did.
+# Threads: the top build 8, the ECO 4 and then its engine run 4, release
+# 1.0's engine run 2; the two top runs 6 each; the own checks 4 (flat
 # timing), 4 (idle power), two for the monitors and one each for the rest.
 SIGNOFF_ENGINE_JOBS ?= 4
 SIGNOFF_RUN_JOBS ?= 6
 SIGNOFF_LOGS := build/logs
 OWN_CHECKS := flat-timing ir-placement idle-power bist-gates fourstate-gates
+ECO_SIGNOFF := ENGINE_SIGNOFF=build/signoff/bpd_engine_eco TOP_SIGNOFF=build/signoff/longan_bpd_eco
 
 .PHONY: signoff
 signoff:
 	$(MAKE) final abstract
 	@mkdir -p $(SIGNOFF_LOGS)
 	failed=0; \
-	signoff run signoff/bpd_engine.toml -j $(SIGNOFF_ENGINE_JOBS) > $(SIGNOFF_LOGS)/signoff_bpd_engine.log 2>&1 & \
+	{ $(MAKE) eco-engine > $(SIGNOFF_LOGS)/eco_engine.log 2>&1 && \
+	  signoff run signoff/bpd_engine_eco.toml -j $(SIGNOFF_ENGINE_JOBS) \
+	    > $(SIGNOFF_LOGS)/signoff_bpd_engine_eco.log 2>&1; } & \
+	engine_eco=$$!; \
+	signoff run signoff/bpd_engine.toml -j 2 > $(SIGNOFF_LOGS)/signoff_bpd_engine.log 2>&1 & \
 	engine=$$!; \
-	$(MAKE) top-final top-image handoff || failed=1; \
+	$(MAKE) top-final || failed=1; \
+	wait $$engine_eco || failed=1; \
+	$(MAKE) eco-top eco-images handoff || failed=1; \
 	wait $$engine || failed=1; \
-	cat $(SIGNOFF_LOGS)/signoff_bpd_engine.log; \
-	signoff run signoff/longan_bpd.toml -j $(SIGNOFF_RUN_JOBS) || failed=1; \
+	cat $(SIGNOFF_LOGS)/eco_engine.log $(SIGNOFF_LOGS)/signoff_bpd_engine_eco.log $(SIGNOFF_LOGS)/signoff_bpd_engine.log; \
+	signoff run signoff/longan_bpd.toml -j $(SIGNOFF_RUN_JOBS) > $(SIGNOFF_LOGS)/signoff_longan_bpd.log 2>&1 & \
+	top=$$!; \
+	signoff run signoff/longan_bpd_eco.toml -j $(SIGNOFF_RUN_JOBS) || failed=1; \
+	wait $$top || failed=1; \
+	cat $(SIGNOFF_LOGS)/signoff_longan_bpd.log; \
 	scripts/run_parallel $(SIGNOFF_LOGS) \
-	  $(foreach check,$(OWN_CHECKS),"$(check)=$(MAKE) $(check)") \
-	  "slvt=$(MAKE) slvt CHECK_NETLISTS='$(FINAL_TOP_NETLIST) $(FINAL_ENGINE_NETLIST)'" \
-	  "scan-shift=$(MAKE) -f scripts/scan.mk scan-shift SCAN_DB=final" \
+	  $(foreach check,$(OWN_CHECKS),"$(check)=$(MAKE) $(check) $(ECO_SIGNOFF)") \
+	  "slvt=$(MAKE) slvt CHECK_NETLISTS='build/signoff/longan_bpd_eco/layout/final.v build/signoff/bpd_engine_eco/layout/final.v'" \
+	  "scan-shift=$(MAKE) -f scripts/scan.mk scan-shift scan-shift-monitors-bad SCAN_DB=final ENGINE=$(ENGINE_ECO) TOP=$(TOP_ECO)" \
 	  "handoff-check=$(MAKE) handoff-check handoff-check-bad" \
 	  "monitors=$(MAKE) monitors monitors-bad" || failed=1; \
 	exit $$failed
 
 # hand-off views
 # GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and one SDC a mode for
-# each level, gathered from the final databases. write_timing_model gives
-# VDD and VSS as plain inputs, so the Liberty copies get them as pg_pin groups.
+# each level, gathered from the final databases of the ECO. write_timing_model
+# gives VDD and VSS as plain inputs, so the Liberty copies get them as pg_pin
+# groups. HANDOFF_ENGINE and HANDOFF_TOP (scripts/handoff.mk) name the
+# final databases.
 HANDOFF := build/handoff
 MODES := func shift bist
 TOP_VIEWS := $(TOP)/longan_bpd.lef $(foreach corner,ss tt ff,$(TOP)/longan_bpd_$(corner).lib)
@@ -285,21 +308,26 @@ $(TOP_VIEWS) &: $(TOP)/stamps/abstract
 	$(call openroad,longan_bpd,flow/abstract.tcl,$(TOP)/longan_bpd_ff.lib,\
 	  INPUT=$(TOP)/final.odb SPEF=$(TOP)/final.spef SDC=$(TOP_SDC) ENGINE_VIEWS=$(ENGINE) CORNERS=ff)
 
-$(HANDOFF)/bpd_engine_%.sdc: $(ENGINE)/final.odb $(ENGINE)/final.spef $(ENGINE_SDC) $(COMMON) flow/constraints.tcl
+$(HANDOFF)/bpd_engine_%.sdc: $(HANDOFF_ENGINE)/final.odb $(HANDOFF_ENGINE)/final.spef $(ENGINE_SDC) $(COMMON) \
+		flow/constraints.tcl
 	@mkdir -p $(@D)
-	SIGNOFF_MODE=$* INPUT=$(ENGINE)/final.odb SPEF=$(ENGINE)/final.spef SDC=$(ENGINE_SDC) OUTPUT=$@ \
+	SIGNOFF_MODE=$* INPUT=$(HANDOFF_ENGINE)/final.odb SPEF=$(HANDOFF_ENGINE)/final.spef SDC=$(ENGINE_SDC) OUTPUT=$@ \
 	  $(OPENROAD) -no_init -no_splash -exit flow/constraints.tcl > $(HANDOFF)/bpd_engine_$*.log 2>&1
 
-$(HANDOFF)/longan_bpd_%.sdc: $(TOP)/final.odb $(TOP)/final.spef $(TOP_SDC) $(ENGINE_VIEWS) $(COMMON) flow/constraints.tcl
+$(HANDOFF)/longan_bpd_%.sdc: $(HANDOFF_TOP)/final.odb $(HANDOFF_TOP)/final.spef $(TOP_SDC) \
+		$(HANDOFF_ENGINE)/bpd_engine_ss.lib $(COMMON) flow/constraints.tcl
 	@mkdir -p $(@D)
-	SIGNOFF_MODE=$* INPUT=$(TOP)/final.odb SPEF=$(TOP)/final.spef SDC=$(TOP_SDC) ENGINE_VIEWS=$(ENGINE) OUTPUT=$@ \
+	SIGNOFF_MODE=$* INPUT=$(HANDOFF_TOP)/final.odb SPEF=$(HANDOFF_TOP)/final.spef SDC=$(TOP_SDC) \
+	  ENGINE_VIEWS=$(HANDOFF_ENGINE) OUTPUT=$@ \
 	  $(OPENROAD) -no_init -no_splash -exit flow/constraints.tcl > $(HANDOFF)/longan_bpd_$*.log 2>&1
 
 .PHONY: handoff
-handoff: $(ENGINE_VIEWS) $(TOP_VIEWS) $(ENGINE)/final.gds $(TOP)/final.gds \
-		$(foreach level,bpd_engine longan_bpd,$(foreach mode,$(MODES),$(HANDOFF)/$(level)_$(mode).sdc))
+HANDOFF_VIEWS := $(foreach file,bpd_engine.lef bpd_engine_ss.lib bpd_engine_tt.lib bpd_engine_ff.lib final.gds,\
+	$(HANDOFF_ENGINE)/$(file)) $(foreach file,longan_bpd.lef longan_bpd_ss.lib longan_bpd_tt.lib longan_bpd_ff.lib final.gds,\
+	$(HANDOFF_TOP)/$(file))
+handoff: $(HANDOFF_VIEWS) $(foreach level,bpd_engine longan_bpd,$(foreach mode,$(MODES),$(HANDOFF)/$(level)_$(mode).sdc))
 	@mkdir -p $(HANDOFF)
-	for pair in bpd_engine:$(ENGINE) longan_bpd:$(TOP); do \
+	for pair in bpd_engine:$(HANDOFF_ENGINE) longan_bpd:$(HANDOFF_TOP); do \
 	  level=$${pair%%:*}; folder=$${pair#*:}; \
 	  cp $$folder/final.gds $(HANDOFF)/$$level.gds; \
 	  cp $$folder/final.v $(HANDOFF)/$$level.v; \
@@ -310,7 +338,6 @@ handoff: $(ENGINE_VIEWS) $(TOP_VIEWS) $(ENGINE)/final.gds $(TOP)/final.gds \
 	      --output $(HANDOFF)/$${level}_$$corner.lib $$folder/$${level}_$$corner.lib; \
 	  done; \
 	done
-	$(MAKE) -f scripts/scan.mk scan-describe SCAN_DB=final
+	$(MAKE) -f scripts/scan.mk scan-describe SCAN_DB=final ENGINE=$(HANDOFF_ENGINE) TOP=$(HANDOFF_TOP)
 	$(MAKE) handoff-scan handoff-bist
 	ls -l $(HANDOFF)
-
