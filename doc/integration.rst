@@ -120,10 +120,10 @@ primary_power and primary_ground, and VDD and VSS as the related power and
 ground pins of every signal pin. The supply names come from the USE POWER and
 USE GROUND pins of the level's LEF, and the timing arcs are unchanged. The
 flow's own models in the build folders, on which the top is built and signed
-off, keep the plain pins. ``make handoff-check`` confirms the pg_pin groups,
-voltages and related pins of the engine's models and reads them in OpenROAD and
-OpenSTA linked to the top's netlist. The top's own models are converted the
-same way, and no check reads them.
+off, keep the plain pins. ``make handoff-check`` reads the models of both
+levels in OpenROAD and OpenSTA and confirms their pg_pin groups, voltages and
+related pins. The engine's models are linked to the top's netlist and timed
+there, and the top's models are compared with the ports of that netlist.
 
 Parasitics and corners
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -4,6 +4,7 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 set corners {ss tt ff}
 set block bpd_engine
+set top longan_bpd
 set errors {}
 
 proc complain {text} {
@@ -11,7 +12,7 @@ proc complain {text} {
   puts "error: $text"
 }
 
-# Messages of the engine's views and of linking are collected, so that a
+# Messages of the hand-off views and of linking are collected, so that a
 # warning there fails the check.
 proc collect {script} {
   if {$::tool eq "openroad"} {
@@ -48,7 +49,9 @@ if {$tool eq "openroad"} {
     read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
   }
   read_lef $platform_dir/lef/fakeram_256x64.lef
-  findings "read_lef $::env(ENGINE_LEF)" [collect {read_lef $::env(ENGINE_LEF)}]
+  foreach lef [list $::env(ENGINE_LEF) $::env(TOP_LEF)] {
+    findings "read_lef $lef" [collect {read_lef $lef}]
+  }
 }
 
 # timing views
@@ -63,15 +66,16 @@ foreach corner $corners {
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib
   }
   read_liberty -corner $corner $::env(MACRO_LIBS)/fakeram_256x64.lib
-  set view $::env(ENGINE_VIEWS)/${block}_$corner.lib
-  findings "read_liberty $view" [collect {read_liberty -corner $corner $view}]
+  foreach view [list $::env(ENGINE_VIEWS)/${block}_$corner.lib $::env(TOP_VIEWS)/${top}_$corner.lib] {
+    findings "read_liberty $view" [collect {read_liberty -corner $corner $view}]
+  }
 }
 
 # top netlist
 set netlist $::env(NETLIST)
 findings "link $netlist" [collect {
   read_verilog $netlist
-  link_design longan_bpd
+  link_design $top
 }]
 set instances [get_cells -filter "ref_name == $block" *]
 if {[llength $instances] == 0} {
@@ -95,28 +99,34 @@ proc bit_pins {table} {
   }
 }
 
-set reference ""
-foreach corner $corners {
-  set cell [get_lib_cells -quiet ${block}_$corner/$block]
-  if {$cell eq ""} {
-    complain "no cell $block in library ${block}_$corner"
-    continue
+proc library_pins {level} {
+  set reference ""
+  foreach corner $::corners {
+    set cell [get_lib_cells -quiet ${level}_$corner/$level]
+    if {$cell eq ""} {
+      complain "no cell $level in library ${level}_$corner"
+      continue
+    }
+    set pins [bit_pins [pin_table [get_lib_pins -of_objects $cell] ""]]
+    set pins [dict map {name direction} $pins {
+      set name [lindex [split $name /] end]
+      set direction
+    }]
+    if {$reference eq ""} {
+      set reference $pins
+      set reference_corner $corner
+    } elseif {$pins ne $reference} {
+      complain "the pins of ${level}_$corner differ from those of ${level}_$reference_corner"
+    }
   }
-  set pins [bit_pins [pin_table [get_lib_pins -of_objects $cell] ""]]
-  set pins [dict map {name direction} $pins {
-    set name [lindex [split $name /] end]
-    set direction
-  }]
   if {$reference eq ""} {
-    set reference $pins
-    set reference_corner $corner
-  } elseif {$pins ne $reference} {
-    complain "the pins of ${block}_$corner differ from those of ${block}_$reference_corner"
+    error "no Liberty view of $level to check"
   }
+  return $reference
 }
-if {$reference eq ""} {
-  error "no Liberty view of $block to check"
-}
+
+set reference [library_pins $block]
+set top_reference [library_pins $top]
 
 # supply pins
 # OpenSTA gives no access to voltage_map, voltage_name or the related
@@ -165,49 +175,85 @@ proc check_supply_text {path supplies} {
   }
 }
 
-set reference_supplies ""
-foreach corner $corners {
-  set cell [get_lib_cells -quiet ${block}_$corner/$block]
-  if {$cell eq ""} {
-    continue
+proc library_supplies {level views} {
+  set reference ""
+  foreach corner $::corners {
+    set cell [get_lib_cells -quiet ${level}_$corner/$level]
+    if {$cell eq ""} {
+      continue
+    }
+    set supplies [supply_pins $cell]
+    if {[lsort [dict values $supplies]] ne {ground power}} {
+      complain "${level}_$corner has supply pins {$supplies}, not one power and one ground pg_pin"
+      continue
+    }
+    check_supply_text $views/${level}_$corner.lib $supplies
+    if {$reference eq ""} {
+      set reference $supplies
+      set reference_corner $corner
+    } elseif {$supplies ne $reference} {
+      complain "the supply pins of ${level}_$corner differ from those of ${level}_$reference_corner"
+    }
   }
-  set supplies [supply_pins $cell]
-  if {[lsort [dict values $supplies]] ne {ground power}} {
-    complain "${block}_$corner has supply pins {$supplies}, not one power and one ground pg_pin"
-    continue
-  }
-  check_supply_text $::env(ENGINE_VIEWS)/${block}_$corner.lib $supplies
-  if {$reference_supplies eq ""} {
-    set reference_supplies $supplies
-    set supply_corner $corner
-  } elseif {$supplies ne $reference_supplies} {
-    complain "the supply pins of ${block}_$corner differ from those of ${block}_$supply_corner"
-  }
+  puts "$::tool: supply pins of $level: $reference"
+  return $reference
 }
-puts "$tool: supply pins of $block: $reference_supplies"
+
+set supplies [library_supplies $block $::env(ENGINE_VIEWS)]
+set top_supplies [library_supplies $top $::env(TOP_VIEWS)]
+
+# LEF against the Liberty views
+# A supply that the views give as a plain pin is reported here and then
+# left out of the pin comparisons, so that it is reported once.
+proc check_lef {level reference supplies} {
+  set master [[ord::get_db] findMaster $level]
+  if {$master eq "NULL"} {
+    complain "no LEF macro $level"
+    return $reference
+  }
+  set lef_pins {}
+  foreach mterm [$master getMTerms] {
+    set type [string tolower [$mterm getSigType]]
+    set name [$mterm getName]
+    if {$type ni {power ground}} {
+      dict set lef_pins $name [string tolower [$mterm getIoType]]
+    } elseif {[dict exists $reference $name]} {
+      complain "supply pin $name of the LEF is a plain $type pin in the Liberty views"
+      set reference [dict remove $reference $name]
+    } elseif {![dict exists $supplies $name] || [dict get $supplies $name] ne $type} {
+      complain "$type pin $name of the LEF is not a $type pg_pin of the Liberty views"
+    }
+  }
+  dict for {pin direction} $reference {
+    if {![dict exists $lef_pins $pin]} {
+      complain "LEF macro $level has no pin $pin, which the Liberty view has"
+    } elseif {[dict get $lef_pins $pin] ne $direction} {
+      complain "$level/$pin is [dict get $lef_pins $pin] in the LEF and $direction in the Liberty view"
+    }
+  }
+  dict for {pin direction} $lef_pins {
+    if {![dict exists $reference $pin]} {
+      complain "$level/$pin of the LEF is not in the Liberty view"
+    }
+  }
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  puts [format "%s: LEF macro %s with %d signal pins, %.3f x %.3f um" $::tool $level [dict size $lef_pins] \
+    [expr {[$master getWidth] / double($units)}] [expr {[$master getHeight] / double($units)}]]
+  return $reference
+}
 
 if {$tool eq "openroad"} {
-  set master [[ord::get_db] findMaster $block]
-  if {$master ne "NULL"} {
-    foreach mterm [$master getMTerms] {
-      set type [string tolower [$mterm getSigType]]
-      if {$type ni {power ground}} {
-        continue
-      }
-      set name [$mterm getName]
-      if {[dict exists $reference $name]} {
-        complain "supply pin $name of the LEF is a plain $type pin in the Liberty views"
-        set reference [dict remove $reference $name]
-      } elseif {![dict exists $reference_supplies $name] || [dict get $reference_supplies $name] ne $type} {
-        complain "$type pin $name of the LEF is not a $type pg_pin of the Liberty views"
-      }
+  set reference [check_lef $block $reference $supplies]
+  set top_reference [check_lef $top $top_reference $top_supplies]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $block && ![[$inst getMaster] isBlock]} {
+      complain "[$inst getName] is linked to a LEF macro that is not a block"
     }
   }
 }
 
-foreach instance $instances {
-  set name [get_full_name $instance]
-  set pins [bit_pins [pin_table [get_pins -of_objects $instance] "$name/"]]
+# netlist against the Liberty views
+proc check_netlist_pins {name reference pins} {
   dict for {pin direction} $reference {
     if {![dict exists $pins $pin]} {
       complain "$name has no pin $pin, which the Liberty view has"
@@ -222,40 +268,13 @@ foreach instance $instances {
   }
 }
 
-if {$tool eq "openroad"} {
-  set master [[ord::get_db] findMaster $block]
-  if {$master eq "NULL"} {
-    complain "no LEF macro $block"
-  } else {
-    set lef_pins {}
-    foreach mterm [$master getMTerms] {
-      if {[$mterm getSigType] in {POWER GROUND}} {
-        continue
-      }
-      dict set lef_pins [$mterm getName] [string tolower [$mterm getIoType]]
-    }
-    dict for {pin direction} $reference {
-      if {![dict exists $lef_pins $pin]} {
-        complain "LEF macro $block has no pin $pin, which the Liberty view has"
-      } elseif {[dict get $lef_pins $pin] ne $direction} {
-        complain "$block/$pin is [dict get $lef_pins $pin] in the LEF and $direction in the Liberty view"
-      }
-    }
-    dict for {pin direction} $lef_pins {
-      if {![dict exists $reference $pin]} {
-        complain "$block/$pin of the LEF is not in the Liberty view"
-      }
-    }
-    foreach inst [[ord::get_db_block] getInsts] {
-      if {[[$inst getMaster] getName] eq $block && ![[$inst getMaster] isBlock]} {
-        complain "[$inst getName] is linked to a LEF macro that is not a block"
-      }
-    }
-    set units [[ord::get_db_tech] getDbUnitsPerMicron]
-    puts [format "%s: LEF macro %s with %d signal pins, %.3f x %.3f um" $tool $block [dict size $lef_pins] \
-      [expr {[$master getWidth] / double($units)}] [expr {[$master getHeight] / double($units)}]]
-  }
+foreach instance $instances {
+  set name [get_full_name $instance]
+  check_netlist_pins $name $reference [bit_pins [pin_table [get_pins -of_objects $instance] "$name/"]]
 }
+set ports [bit_pins [pin_table [get_ports *] ""]]
+check_netlist_pins $top $top_reference $ports
+puts "$tool: [dict size $ports] ports of $top in $netlist, [dict size $top_reference] signal pins in its Liberty views"
 
 # arcs at each corner
 # Paths must end at the engine inputs and start at its outputs in every
