@@ -10,7 +10,8 @@ SCAN_CHECKS := build/scan_shift
 # the stitched database that the description and the netlists are read from
 SCAN_DB ?= 4_stitched
 
-.PHONY: stitch-engine stitch-top scan-describe scan-shift scan-shift-engine scan-shift-top scan-shift-bad
+.PHONY: stitch-engine stitch-top scan-describe scan-shift scan-shift-engine scan-shift-top scan-shift-bad \
+	scan-shift-monitors-bad
 
 stitch-engine: $(ENGINE)/4_stitched.odb $(ENGINE)/scan_chains.txt
 stitch-top: $(TOP)/4_stitched.odb $(TOP)/scan_chains.txt
@@ -62,3 +63,17 @@ scan-shift-bad: $(ENGINE)/$(SCAN_DB).v $(ENGINE)/scan_chains.txt
 	test $$(grep -cE '^chain [0-9]+ .*: 0 of [0-9]+ bits wrong' $(SCAN_CHECKS)/bad.log) -eq 7
 	grep -qxF 'SCAN SHIFT FAIL' $(SCAN_CHECKS)/bad.log
 	@echo "the scan shift rejected the cut chain as expected"
+
+# The copy with the wrapper's clock gates held open by SE must fail on a clock
+# gate monitor, with the chains still shifting.
+SCAN_MONITORS_EXPECT := tests/cases/scan_monitors_bad/expect.txt
+scan-shift-monitors-bad: $(ENGINE)/$(SCAN_DB).v $(ENGINE)/scan_chains.txt $(SCAN_MONITORS_EXPECT)
+	@mkdir -p $(SCAN_CHECKS)/monitors_bad
+	! $(PYTHON) scripts/scan_shift/run.py --top bpd_engine --chains $(ENGINE)/scan_chains.txt \
+	  --netlists $(ENGINE)/$(SCAN_DB).v --output $(SCAN_CHECKS)/monitors_bad --open-wrapper-gates \
+	  > $(SCAN_CHECKS)/monitors_bad.log
+	cat $(SCAN_CHECKS)/monitors_bad.log
+	grep -qxF -f $(SCAN_MONITORS_EXPECT) $(SCAN_CHECKS)/monitors_bad.log
+	test $$(grep -cE '^chain [0-9]+ .*: 0 of [0-9]+ bits wrong' $(SCAN_CHECKS)/monitors_bad.log) -eq \
+	  $$(grep -cE '^[0-9]+ +scan_in\[' $(ENGINE)/scan_chains.txt)
+	@echo "the clock gate monitors rejected the open wrapper gates as expected"
