@@ -348,3 +348,23 @@ fill. The register files have a typical view only, so every path that starts or 
      -
      -
      - release_build.rst
+   * - second build of v1.0
+     - both
+     - ``make signoff`` from a clean clone of tag v1.0; SIGNOFF PASS at both levels, every figure equal to the release build's
+     - +13.6 / +69.0
+     - 0
+     - +5.0 / +7.8 (FF)
+     - 0
+     - 0 markers, deck clean
+     - 4,582 / 2,329
+     - release_build.rst
+   * - hold ECO, swaps to route
+     - bpd_engine
+     - ``eco/`` on the second build's routed engine: 3,006 cells changed in place, 7 hold buffers, routed; final stage and sign-off not run
+     - +13.5 (before route)
+     - 0
+     - +20.0 (FF, before route)
+     - 0
+     - 0 router violations
+     - 6,840 (with the register files)
+     - bpd_engine_eco.rst

@@ -126,3 +126,24 @@ handoff-check-bad`` and ``make monitors monitors-bad`` ran on this build's outpu
   (``window fault plant: stuck bit in word 255 of window RAM 0 read at 4665.9 ns, bist_fail 1``);
 - ``make monitors-bad``: each of the five survivor patches is caught by its monitor (``the monitors caught every mutant as
   expected``), exit 0 at 03:04.
+
+Second build
+------------
+
+A clone of tag v1.0 (commit 34a8d98, whose design, constraint, flow and sign-off files are those of 329739a),
+with an empty build folder, ran ``THREADS=8 SIGNOFF_RUN_JOBS=4 make signoff`` once on a new machine, from
+08:55 to 14:01 UTC, exit 0. Both levels give SIGNOFF PASS (engine 29 checks, top 32 checks, record 19 of 19
+and 20 of 20), and every own check passes. Every figure of both sign-off runs equals the release build's:
+
+==================  ==============================  ==============================
+Figure              bpd_engine                      longan_bpd
+==================  ==============================  ==============================
+setup_slack_ns      0.013608                        0.068976
+hold_slack_ns       0.00503                         0.00779
+power_mw            37.567                          157.87
+wire_length_um      2.3702e+05                      1.2081e+05
+cell_area_um2       4581.9                          2329.1
+timed_endpoints     33111                           19024
+==================  ==============================  ==============================
+
+The top built without optimize_mirroring therefore repeats: two full builds gave the same figures.

@@ -82,12 +82,12 @@ Open, and known weaknesses:
 
 | Item | State |
 |---|---|
-| Engine hold at FF | +5.0 ps on the register-file read address (u_issue.stage_message_address[6]_reg to u_message_a.u_macro raddr_in[6]); flat timing reads the same +5 ps. The next engine rebuild should raise the hold margin at global route from 15 to 25 ps or give the ECO a +10 ps target |
+| Engine hold at FF | +5.0 ps in release 1.0 on the register-file read address (u_issue.stage_message_address[6]_reg to u_message_a.u_macro raddr_in[6]); flat timing reads the same +5 ps. The hold ECO in `eco/` (release 1.1 in progress) reads +20.0 ps at FF before its route on this session's build and has routed clean, but its final stage, its sign-off runs, the top with the new engine and a clean `make signoff` have not run (`runs/bpd_engine_eco.rst`) |
 | Surviving mutants in the sign-off count | the bench may not reach inside the design, so the five survivors that the monitors catch still count as survivors there; four are equivalent and one shows only inside a reset (`runs/clean_build.rst`) |
-| Monitors | the bench never raises scan_en, so the scan half of the clock-gate monitors is not exercised, and the planted RAM fault acts after a BIST run rather than during one (`tests/monitors/README.rst`) |
-| Hand-off Liberty supplies | added from the LEF after write_timing_model; the top's own Liberty copies were read once in OpenSTA but no check reads them, and no power-aware tool has read either level's |
+| Monitors | the bench never raises scan_en; the scan half of the clock-gate monitors now runs in the scan-shift simulation instead, which catches the netlist form of the clock_gate_scan_enable patch (`tests/monitors/README.rst`). The planted RAM fault still acts after a BIST run rather than during one |
+| Hand-off Liberty supplies | added from the LEF after write_timing_model; the read-back check now reads both levels' copies at each corner, but no power-aware tool has read them |
 | Reset synchronizer | the bench's check that s_axis_tready is low in the first clk_in cycle after a 16-cycle core reset holds in simulation only, since a metastable first sample could carry it past the reset (`doc/interface.rst`) |
-| Repeat of the top | two runs of the top's clock-tree stage without optimize_mirroring were identical; a second full build of 329739a was not run |
+| Repeat of the top | closed: a second full build of v1.0 gave every sign-off figure of both levels equal to the release build's (`runs/release_build.rst`, second build) |
 | CI time | `make ci` (through `.ci/run`, empty HOME, new build folder) took 17 min 58 s at commit 75897ad with nothing else running; at 77a2391 it passed in 41 min with 4 threads beside the release build, which is no timing figure |
 
 The sign-off command is the only sign-off. Both levels have given SIGNOFF PASS.
