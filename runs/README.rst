@@ -358,12 +358,12 @@ fill. The register files have a typical view only, so every path that starts or 
      - 0 markers, deck clean
      - 4,582 / 2,329
      - release_build.rst
-   * - hold ECO, swaps to route
+   * - hold ECO, swaps to final stage
      - bpd_engine
-     - ``eco/`` on the second build's routed engine: 3,006 cells changed in place, 7 hold buffers, routed; final stage and sign-off not run
-     - +13.5 (before route)
+     - ``eco/`` on the second build's routed engine: 3,006 cells changed in place, 7 hold buffers, routed, final stage; sign-off not run
+     - +13.5
      - 0
-     - +20.0 (FF, before route)
+     - +19.5 (FF)
      - 0
      - 0 router violations
      - 6,840 (with the register files)

@@ -4,7 +4,7 @@ Engine hold ECO
 Release 1.0 signs the engine off with +5.0 ps of hold at FF, on the register-file read address
 (u_issue.stage_message_address[6]_reg to u_message_a.u_macro raddr_in[6]). The ECO in ``eco/`` raises the
 hold of every engine endpoint on release 1.0's routed database, without a change of RTL, pins or outline.
-This record covers the first run of its stages, on the build of release 1.0 described below. The ECO's
+This record covers the first run of its stages through the final stage, on the second build of release 1.0 (``runs/release_build.rst``). The ECO's
 sign-off runs, the top with the new engine and the own checks on its outputs have not run yet.
 
 Target
@@ -96,11 +96,19 @@ The router did not stop on DRT-1231, so the retry in ``eco/route.tcl`` was not u
 Before and after
 ----------------
 
+The final stage then filled the rows, extracted the new wires and timed the result:
+
+::
+
+   mode func corner ss setup 13.5 ps hold 27.8 ps
+   mode func corner ff setup 309.8 ps hold 19.5 ps
+
 ==============================  ================  ==================================
-Figure (flow's reading)         Release 1.0       After the ECO's route
+Figure (flow's final stage)     Release 1.0       After the ECO
 ==============================  ================  ==================================
-Hold, func, FF                  +5.0 ps           +20.0 ps before route (buffer stage)
-Setup, func, SS                 +13.6 ps          +13.5 ps before route (buffer stage)
+Hold, func, FF                  +5.0 ps           +19.5 ps
+Hold, func, SS                  +27.7 ps          +27.8 ps
+Setup, func, SS                 +13.6 ps          +13.5 ps
 Cells added                                       7 hold buffers
 Cells changed in place                            3,006
 Standard-cell area              6,839 um2         6,840 um2
@@ -110,7 +118,7 @@ Router violations               0                 0
 Not run yet
 -----------
 
-The final stage of the ECO (fill, extraction, timing on the new wires), its GDS and views, ``signoff run
+The ECO's GDS and views, ``signoff run
 signoff/bpd_engine_eco.toml`` with its [frozen] check, the top with the new engine
 (``signoff/longan_bpd_eco.toml``), flat timing and the other own checks on those outputs, and one clean
 ``make signoff``. Until they have run, the figures after the ECO are the flow's own and the ECO is not
