@@ -115,11 +115,33 @@ Standard-cell area              6,839 um2         6,840 um2
 Router violations               0                 0
 ==============================  ================  ==================================
 
+Sign-off run
+------------
+
+``signoff run signoff/bpd_engine_eco.toml -j 12 --record`` then ran on the ECO's outputs, alone on the
+machine, in about 14 minutes:
+
+::
+
+   PASS  frozen       7 of 7 items passed, 199 s
+   FAIL  electrical   16 of 19 items passed, 143 s
+           fail slew/func/SS: 28 pins over; worst place1329/Y 0.5081 ns (at most 0.32), place1324/Y 0.5051 ns (at most 0.32)
+   PASS  slack        54 of 54 items passed, 152 s
+   figures: ... cell_area_um2=4582.4 wire_length_um=2.3705e+05 power_mw=37.383 ... setup_slack_ns=0.0135 hold_slack_ns=0.01846 ...
+   SIGNOFF FAIL bpd_engine_eco (not signed off): 28 passed; failed: electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+Hold is +18.5 ps and setup +13.5 ps in every mode, the [frozen] table holds, and DRC, LVS and routing pass,
+but 28 pins break the 320 ps slew limit at SS, worst 508 ps on the outputs of two placement buffers. The
+swap stage turns any buffer on a thin path into the delay cell of its width, and it checks setup but not
+the load. A delay cell (xp67 drive) in place of a fanout buffer cannot drive its net in time. The next run
+must limit that move to buffers whose slew and capacitance stay within the library's limits after the
+swap (in practice the single-load hold buffers of the global-route stage), and check slew in the undo
+step as it checks setup. The figures were not recorded in runs/signoff.csv, since the run failed.
+
 Not run yet
 -----------
 
-The ECO's GDS and views, ``signoff run
-signoff/bpd_engine_eco.toml`` with its [frozen] check, the top with the new engine
+A passing engine run, the top with the new engine
 (``signoff/longan_bpd_eco.toml``), flat timing and the other own checks on those outputs, and one clean
 ``make signoff``. Until they have run, the figures after the ECO are the flow's own and the ECO is not
 signed off.

@@ -82,7 +82,7 @@ Open, and known weaknesses:
 
 | Item | State |
 |---|---|
-| Engine hold at FF | +5.0 ps in release 1.0 on the register-file read address (u_issue.stage_message_address[6]_reg to u_message_a.u_macro raddr_in[6]); flat timing reads the same +5 ps. The hold ECO in `eco/` (release 1.1 in progress) routed clean and its final stage reads +19.5 ps of hold at FF and +13.5 ps of setup at SS on re-extracted wires, but its views, its sign-off runs, the top with the new engine and a clean `make signoff` have not run (`runs/bpd_engine_eco.rst`) |
+| Engine hold at FF | +5.0 ps in release 1.0 on the register-file read address (u_issue.stage_message_address[6]_reg to u_message_a.u_macro raddr_in[6]); flat timing reads the same +5 ps. The hold ECO in `eco/` (release 1.1 in progress) routed clean and its final stage reads +19.5 ps of hold at FF and +13.5 ps of setup at SS on re-extracted wires, but its sign-off run fails on slew (28 pins over 320 ps at SS, on placement buffers that the swaps turned into delay cells) while hold (+18.5 ps), setup (+13.5 ps) and the [frozen] check pass. The top with the new engine and a clean `make signoff` have not run (`runs/bpd_engine_eco.rst`) |
 | Surviving mutants in the sign-off count | the bench may not reach inside the design, so the five survivors that the monitors catch still count as survivors there; four are equivalent and one shows only inside a reset (`runs/clean_build.rst`) |
 | Monitors | the bench never raises scan_en; the scan half of the clock-gate monitors now runs in the scan-shift simulation instead, which catches the netlist form of the clock_gate_scan_enable patch (`tests/monitors/README.rst`). The planted RAM fault still acts after a BIST run rather than during one |
 | Hand-off Liberty supplies | added from the LEF after write_timing_model; the read-back check now reads both levels' copies at each corner, but no power-aware tool has read them |
