@@ -360,7 +360,7 @@ fill. The register files have a typical view only, so every path that starts or 
      - release_build.rst
    * - hold ECO, swaps to final stage
      - bpd_engine
-     - ``eco/`` on the second build's routed engine: 3,006 cells changed in place, 7 hold buffers, routed, final stage; sign-off not run
+     - ``eco/`` on the second build's routed engine: 3,006 cells changed in place, 7 hold buffers, routed, final stage; ``signoff run`` FAIL on slew (28 pins), hold +18.5 and frozen pass
      - +13.5
      - 0
      - +19.5 (FF)

@@ -143,5 +143,4 @@ Not run yet
 
 A passing engine run, the top with the new engine
 (``signoff/longan_bpd_eco.toml``), flat timing and the other own checks on those outputs, and one clean
-``make signoff``. Until they have run, the figures after the ECO are the flow's own and the ECO is not
-signed off.
+``make signoff``. The ECO is not signed off.
