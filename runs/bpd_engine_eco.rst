@@ -138,6 +138,9 @@ must limit that move to buffers whose slew and capacitance stay within the libra
 swap (in practice the single-load hold buffers of the global-route stage), and check slew in the undo
 step as it checks setup. The figures were not recorded in runs/signoff.csv, since the run failed.
 
+The routed engine after the ECO is pictured in ``runs/bpd_engine_eco.png`` (drawn by ``scripts/layout_image``
+from the ECO's final database).
+
 Not run yet
 -----------
 

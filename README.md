@@ -22,6 +22,7 @@ Figures of the release build of commit 329739a unless the row names another run.
 | Outline (goal fixed at RTL freeze) | engine at most 12,236 um2, top at most 67,418 um2 | 12,235.8 um2 (178.416 x 68.58 um), 67,417.9 um2 (367.2 x 183.6 um) | release build of 329739a, goals check |
 | Setup, func and bist, SS | 0 or better | engine +13.6 ps, top +69.0 ps | release build of 329739a |
 | Hold, every mode | 0 or better | engine +5.0 ps (FF), top +7.8 ps (FF) | release build of 329739a |
+| Engine hold after the hold ECO (release 1.1 in progress) | at least +15 ps at FF, setup at least +10 ps | hold +18.5 ps, setup +13.5 ps; the run fails on slew (28 pins, worst 508 ps against 320 ps) and is not signed off | `signoff run signoff/bpd_engine_eco.toml` at commit 7b43a9e on the second build of v1.0 (`runs/bpd_engine_eco.rst`, picture `runs/bpd_engine_eco.png`) |
 | Port skew, SS | at most 50 ps | engine 20.6 ps, top 37.8 ps | release build of 329739a |
 | Clock-pin slew, TT | at most 60 ps | engine 23.8 ps, top 35.1 ps | release build of 329739a |
 | Static IR drop at peak | engine 0.7%, top 1.7% per rail | engine 0.48% (VSS), top 1.20% (VDD) | release build of 329739a |
@@ -78,7 +79,7 @@ CI (`.ci/run`) runs `make ci`.
 
 Closed: the specification and review table, the reference model and its cases, the RTL of both levels (frozen at b4782bc), the bench, coverage and mutants at both levels (all in CI), scan stitching and the shift simulation, routing of both levels with no router marker, sign-off of both levels in one `make signoff` from a clean checkout (release build of 329739a), `signoff run --release` at both levels, the project's own checks on its outputs, the white-box monitors for the five survivors that show only inside the design, the interface and integration documents, and the hand-off views with pg_pin supplies, their scan and BIST descriptions and read-back checks.
 
-Open, and known weaknesses:
+Open, and known weaknesses (the misses of the ECO stand in `signoff/pending` with their figures):
 
 | Item | State |
 |---|---|
