@@ -4,7 +4,7 @@ Longan-BPD is a soft-syndrome belief-propagation decoder for two [[144,12,12]] b
 
 ![Routed top level: the four engines as abstracts, the window RAMs, the standard cells of the spine and channel, and the signal pins](runs/longan_bpd_design.png)
 
-Release 1.0 (tag v1.0) is signed off at its targets. `make signoff` from a clean checkout of commit 329739a, with an empty build folder on a new machine, ran through in one piece (22:01 to 02:48 UTC): `signoff run` gives SIGNOFF PASS for the engine `bpd_engine` and for the top `longan_bpd`, `signoff run --release` gives SIGNOFF PASS at both levels on the same outputs, and every project script passes (`runs/release_build.rst`). `signoff/pending` is empty. The RTL is frozen at commit b4782bc. The commits from 329739a to v1.0 change no design, constraint, flow or sign-off file: they add the pg_pin supplies of the hand-off Liberty copies, the white-box monitors, and the records, and `make handoff`, its read-back checks and the monitors ran from the release commit on that build. The grid under the bumps is pictured in `runs/longan_bpd_grid.png`.
+Release 1.0 (tag v1.0) is signed off at its targets. `make signoff` from a clean checkout of commit 329739a, with an empty build folder on a new machine, ran through in one piece (22:01 to 02:48 UTC): `signoff run` gives SIGNOFF PASS for the engine `bpd_engine` and for the top `longan_bpd`, `signoff run --release` gives SIGNOFF PASS at both levels on the same outputs, and every project script passes (`runs/release_build.rst`). `signoff/pending` was empty at release 1.0 and now lists only the hold ECO's open items. The RTL is frozen at commit b4782bc. The commits from 329739a to v1.0 change no design, constraint, flow or sign-off file: they add the pg_pin supplies of the hand-off Liberty copies, the white-box monitors, and the records, and `make handoff`, its read-back checks and the monitors ran from the release commit on that build. The grid under the bumps is pictured in `runs/longan_bpd_grid.png`.
 
 ## Targets and results
 
