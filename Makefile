@@ -11,7 +11,6 @@ include scripts/bist_gates.mk
 include scripts/own.mk
 include scripts/handoff.mk
 include scripts/monitors.mk
-include eco/eco.mk
 
 ENGINE ?= build/bpd_engine
 TOP ?= build/longan_bpd
@@ -247,7 +246,8 @@ FORCE:
 # run follows its engine's, since its levels check reads the engine's
 # verdict. The project's own checks then run side by side on the ECO's final
 # netlists, each into a log of its own. Every step runs after a failure too,
-# and the target fails at the end if any did.
+# and the target fails at the end if any did. Release 1.1 is the ECO: its two
+# runs apply the release bars and write their figures to runs/signoff.csv.
 # Threads: the top build 8, the ECO 4 and then its engine run 4, release
 # 1.0's engine run 2; the two top runs 6 each; the own checks 4 (flat
 # timing), 4 (idle power), two for the monitors and one each for the rest.
@@ -263,7 +263,7 @@ signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	failed=0; \
 	{ $(MAKE) eco-engine > $(SIGNOFF_LOGS)/eco_engine.log 2>&1 && \
-	  signoff run signoff/bpd_engine_eco.toml -j $(SIGNOFF_ENGINE_JOBS) \
+	  signoff run signoff/bpd_engine_eco.toml -j $(SIGNOFF_ENGINE_JOBS) --release --record \
 	    > $(SIGNOFF_LOGS)/signoff_bpd_engine_eco.log 2>&1; } & \
 	engine_eco=$$!; \
 	signoff run signoff/bpd_engine.toml -j 2 > $(SIGNOFF_LOGS)/signoff_bpd_engine.log 2>&1 & \
@@ -275,7 +275,7 @@ signoff:
 	cat $(SIGNOFF_LOGS)/eco_engine.log $(SIGNOFF_LOGS)/signoff_bpd_engine_eco.log $(SIGNOFF_LOGS)/signoff_bpd_engine.log; \
 	signoff run signoff/longan_bpd.toml -j $(SIGNOFF_RUN_JOBS) > $(SIGNOFF_LOGS)/signoff_longan_bpd.log 2>&1 & \
 	top=$$!; \
-	signoff run signoff/longan_bpd_eco.toml -j $(SIGNOFF_RUN_JOBS) || failed=1; \
+	signoff run signoff/longan_bpd_eco.toml -j $(SIGNOFF_RUN_JOBS) --release --record || failed=1; \
 	wait $$top || failed=1; \
 	cat $(SIGNOFF_LOGS)/signoff_longan_bpd.log; \
 	scripts/run_parallel $(SIGNOFF_LOGS) \
@@ -341,3 +341,6 @@ handoff: $(HANDOFF_VIEWS) $(foreach level,bpd_engine longan_bpd,$(foreach mode,$
 	$(MAKE) -f scripts/scan.mk scan-describe SCAN_DB=final ENGINE=$(HANDOFF_ENGINE) TOP=$(HANDOFF_TOP)
 	$(MAKE) handoff-scan handoff-bist
 	ls -l $(HANDOFF)
+
+# hold ECO, after every variable that its rules name
+include eco/eco.mk

@@ -12,7 +12,7 @@ TOP_ECO_VIEWS := $(TOP_ECO)/longan_bpd.lef $(foreach corner,ss tt ff,$(TOP_ECO)/
 # above 15 ps, 5 ps over the ECO's floor.
 # The ECO runs beside the top's build, on threads of its own.
 ECO_THREADS := 4
-ECO_TARGETS := HOLD_TARGET=20 SETUP_FLOOR=15 THREADS=$(ECO_THREADS)
+ECO_TARGETS := HOLD_TARGET=20 SETUP_FLOOR=15 SLEW_CEILING=290 THREADS=$(ECO_THREADS)
 ECO_COMMON := $(ENGINE)/7_route.spef $(ENGINE_SDC) $(COMMON) eco/common.tcl flow/engine/settings.tcl
 
 .PHONY: eco-engine eco-top eco-images
