@@ -225,7 +225,7 @@ ci-signoff:
 	signoff run signoff/bpd_engine.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/ci/bpd_engine
 	signoff run signoff/longan_bpd.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/ci/longan_bpd
 
-ci-checks: fourstate fourstate-bad slvt slvt-bad handoff-bist-bad
+ci-checks: fourstate fourstate-bad slvt slvt-bad handoff-bist-bad compare-releases-bad
 
 ci-flow: check-floorplan check-floorplan-bad
 

@@ -49,3 +49,20 @@ idle-power-bad:
 	cat $(OWN)/idle_power_bad.log
 	grep -qxF -f tests/cases/idle_power_bad/expect.txt $(OWN)/idle_power_bad.log
 	@echo "the idle power check rejected the bad case as expected"
+
+# before-and-after table of two releases' sign-off reports of one level
+COMPARE_BEFORE ?= build/signoff/bpd_engine/report.json
+COMPARE_AFTER ?= build/signoff/bpd_engine_eco/report.json
+compare-releases:
+	@mkdir -p $(OWN)
+	$(PYTHON) scripts/compare/releases.py $(COMPARE_BEFORE) $(COMPARE_AFTER) --labels "Release 1.0" "Release 1.1" \
+	  | tee $(OWN)/compare_releases.rst
+
+# A report without the hold of func mode at FF must stop the table.
+compare-releases-bad:
+	@mkdir -p $(OWN)
+	! $(PYTHON) scripts/compare/releases.py tests/cases/compare_bad/before.json tests/cases/compare_bad/after.json \
+	  > $(OWN)/compare_bad.log 2>&1
+	cat $(OWN)/compare_bad.log
+	grep -qxF -f tests/cases/compare_bad/expect.txt $(OWN)/compare_bad.log
+	@echo "the release comparison rejected the bad case as expected"

@@ -39,7 +39,7 @@ proc clock_of {inst} {
     set master [[$cell getMaster] getName]
     if {[string match ICG* $master]} {
       set net [[$cell findITerm CLK] getNet]
-    } elseif {[string match *BUF* $master]} {
+    } elseif {[string match *BUF* $master] || [string match HB* $master]} {
       set net [[$cell findITerm A] getNet]
     } elseif {[string match INV* $master]} {
       set edge [expr {$edge eq "rise" ? "fall" : "rise"}]
@@ -66,9 +66,10 @@ if {[info exists ::env(ENGINE_CHAINS)]} {
 }
 
 # trace back from each scan output
-# The walk passes buffers and inverters, counts one inversion for every QN
-# and every inverter, and steps over an engine instance through the chain of
-# the same index inside it.
+# The walk passes buffers, delay cells (HB, which the hold ECO puts on scan
+# paths) and inverters, counts one inversion for every QN and every inverter,
+# and steps over an engine instance through the chain of the same index
+# inside it.
 set chains {}
 set scanned {}
 set outputs {}
@@ -109,7 +110,7 @@ foreach port [lsort -dictionary $outputs] {
       lappend items [list flop $cell]
       incr inversions
       set net [[$cell findITerm SI] getNet]
-    } elseif {[string match *BUF* $master]} {
+    } elseif {[string match *BUF* $master] || [string match HB* $master]} {
       set net [[$cell findITerm A] getNet]
     } elseif {[string match INV* $master]} {
       incr inversions
