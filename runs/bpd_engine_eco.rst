@@ -4,8 +4,15 @@ Engine hold ECO
 Release 1.0 signs the engine off with +5.0 ps of hold at FF, on the register-file read address
 (u_issue.stage_message_address[6]_reg to u_message_a.u_macro raddr_in[6]). The ECO in ``eco/`` raises the
 hold of every engine endpoint on release 1.0's routed database, without a change of RTL, pins or outline.
-This record covers the first run of its stages through the final stage, on the second build of release 1.0 (``runs/release_build.rst``). The ECO's
-sign-off runs, the top with the new engine and the own checks on its outputs have not run yet.
+Its result is release 1.1.
+
+The ECO ran three times, each time on a routed engine of release 1.0 that make had rebuilt exactly:
+
+- the first run, on the second build of release 1.0 (``runs/release_build.rst``), met hold and setup but
+  failed sign-off on slew (section "First run");
+- the second run, with the slew ceiling in the swap stage, on the same database, in a build folder of its
+  own (section "Second run");
+- the release build of 1.1, one ``make signoff`` from a clean checkout (``runs/release_1_1_build.rst``).
 
 Target
 ------
@@ -48,8 +55,8 @@ stage), the routed hold of these endpoints is lower by 0.7 ps at the median and 
 percentile, and the register-file pins lose most (raddr_in[4] 20.4 to 10.0 ps, waddr_in[2] of
 u_message_b 21.8 to 10.3 ps), since their routes end on the macro's M4 pins at its left edge.
 
-Fix
----
+First run
+---------
 
 ``eco/swap.tcl`` makes moves that keep every footprint. On each thin path it takes the move nearest the
 endpoint that leaves setup room: a buffer becomes the delay cell of its width (BUFx2 to HB2xp67, BUFx3 to
@@ -69,57 +76,12 @@ where a new session read +5.1 ps), so the moves are never made one at a time.
    round 4: 1 moves, 0 undone for setup, 6 endpoints under 20 ps
    eco: 3006 cells changed, 6 endpoints under 20 ps
 
-================================  =====
-Move                              Cells
-================================  =====
-SDFHx1 L to R (launching flop)    2,053
-BUFx2 R or L to HB2xp67 R         467
-INVx1 L to R                      435
-BUFx3 L to HB3xp67 R              5
-other logic L to R                46
-================================  =====
+``eco/buffer.tcl`` gave the last six endpoints a buffer each at the pin, placed with every other cell
+locked, and ``eco/route.tcl`` routed the 949 nets of the delay cells again with 0 violations. The final
+stage on re-extracted wires read +19.5 ps of hold at FF and +13.5 ps of setup at SS.
 
-``eco/buffer.tcl`` gave the last six endpoints a buffer each at the pin (one needed a second), placed with
-every other cell locked, and ``eco/route.tcl`` routed the 949 nets of the delay cells again:
-
-::
-
-   round 1: 6 buffers inserted, 0 grown, 0 taken back, 1 endpoints under 20 ps
-   round 2: 1 buffers inserted, 0 grown, 0 taken back, 0 endpoints under 20 ps
-   round 2: corner ff setup 309.5 ps hold 20.0 ps
-   eco: 7 hold buffers, 0 endpoints under 20 ps
-   [INFO DRT-0199]   Number of violations = 0.
-   Design area 6840 um^2 56% utilization.
-
-The router did not stop on DRT-1231, so the retry in ``eco/route.tcl`` was not used.
-
-Before and after
-----------------
-
-The final stage then filled the rows, extracted the new wires and timed the result:
-
-::
-
-   mode func corner ss setup 13.5 ps hold 27.8 ps
-   mode func corner ff setup 309.8 ps hold 19.5 ps
-
-==============================  ================  ==================================
-Figure (flow's final stage)     Release 1.0       After the ECO
-==============================  ================  ==================================
-Hold, func, FF                  +5.0 ps           +19.5 ps
-Hold, func, SS                  +27.7 ps          +27.8 ps
-Setup, func, SS                 +13.6 ps          +13.5 ps
-Cells added                                       7 hold buffers
-Cells changed in place                            3,006
-Standard-cell area              6,839 um2         6,840 um2
-Router violations               0                 0
-==============================  ================  ==================================
-
-Sign-off run
-------------
-
-``signoff run signoff/bpd_engine_eco.toml -j 12 --record`` then ran on the ECO's outputs, alone on the
-machine, in about 14 minutes:
+``signoff run signoff/bpd_engine_eco.toml -j 12 --record`` then ran on the outputs, alone on the machine, in
+about 14 minutes:
 
 ::
 
@@ -127,19 +89,80 @@ machine, in about 14 minutes:
    FAIL  electrical   16 of 19 items passed, 143 s
            fail slew/func/SS: 28 pins over; worst place1329/Y 0.5081 ns (at most 0.32), place1324/Y 0.5051 ns (at most 0.32)
    PASS  slack        54 of 54 items passed, 152 s
-   figures: ... cell_area_um2=4582.4 wire_length_um=2.3705e+05 power_mw=37.383 ... setup_slack_ns=0.0135 hold_slack_ns=0.01846 ...
    SIGNOFF FAIL bpd_engine_eco (not signed off): 28 passed; failed: electrical; not applicable: antenna, rebuilt, levels, faults, record
 
-Hold is +18.5 ps and setup +13.5 ps in every mode, the [frozen] table holds, and DRC, LVS and routing pass,
-but 28 pins break the 320 ps slew limit at SS, worst 508 ps on the outputs of two placement buffers. The
-swap stage turns any buffer on a thin path into the delay cell of its width, and it checks setup but not
-the load. A delay cell (xp67 drive) in place of a fanout buffer cannot drive its net in time. The next run
-must limit that move to buffers whose slew and capacitance stay within the library's limits after the
-swap (in practice the single-load hold buffers of the global-route stage), and check slew in the undo
-step as it checks setup. The figures were not recorded in runs/signoff.csv, since the run failed.
+Hold was +18.5 ps and setup +13.5 ps in every mode, and the [frozen] table, DRC, LVS and routing passed, but
+28 pins broke the 320 ps slew limit at SS, worst 508 ps on the outputs of two placement buffers. The swap
+stage had turned every buffer on a thin path into the delay cell of its width, and it checked setup but not
+the load: a delay cell (xp67 drive) in place of a fanout buffer cannot drive its net in time. Its figures
+were not recorded in runs/signoff.csv.
 
-The routed engine after the ECO is pictured in ``runs/bpd_engine_eco.png`` (drawn by ``scripts/layout_image``
-from the ECO's final database).
+The slew ceiling
+----------------
+
+The swap stage now reads, after each batch, the slew of every pin on every net that a moved cell touches
+(its output net and its input nets, at SS, on the routed extraction), and takes back each move that leaves
+one of them over 290 ps. A move taken back is never tried again, so the next round takes the next cell on
+that path. The ceiling lies 30 ps under the 320 ps limit, for the nets that the buffer stage routes again and
+for the final extraction. After the last round the stage reads every kept move's nets once more and fails
+if any lies over the ceiling, and it prints the library's slew, capacitance and fanout violators.
+
+Second run
+----------
+
+The second run (``make eco-engine ENGINE_ECO=build/eco_test``, 4 threads, commit e5a2b8c) read the same
+routed database as the first:
+
+::
+
+   before: corner ss setup 13.6 ps hold 27.7 ps
+   before: corner ff setup 310.9 ps hold 5.0 ps
+   2854 endpoints under 20 ps
+   round 1: 2830 moves, 0 undone for setup, 17 for slew, 170 endpoints under 20 ps
+   round 2: 157 moves, 0 undone for setup, 3 for slew, 26 endpoints under 20 ps
+   round 3: 15 moves, 0 undone for setup, 0 for slew, 10 endpoints under 20 ps
+   round 4: 2 moves, 0 undone for setup, 0 for slew, 9 endpoints under 20 ps
+   round 5: 1 moves, 0 undone for setup, 0 for slew, 8 endpoints under 20 ps
+   round 6: 0 moves, 0 undone for setup, 0 for slew, 8 endpoints under 20 ps
+   round 6: corner ff setup 309.5 ps hold 14.9 ps
+   eco: 3005 cells changed, 8 endpoints under 20 ps
+
+The 20 moves taken back for slew were buffers on nets with several loads. The stage printed no slew,
+capacitance or fanout violator after its last round. The kept moves:
+
+================================  =====
+Move                              Cells
+================================  =====
+SDFHx1 L to R (launching flop)    2,054
+BUFx2 R or L to HB2xp67 R         465
+INVx1 L to R                      436
+other logic L to R                50
+================================  =====
+
+The eight endpoints left under 20 ps after the swaps (``reports/eco_thin_after_swaps.rpt``):
+
+::
+
+   14.9 u_writeback.difference[42]_reg/SI
+   17.6 u_writeback.partial_sum_q[219]_reg/SI
+   18.0 u_writeback.difference[383]_reg/SI
+   18.5 u_writeback.message_write_address[6]_reg/D
+   18.9 u_commit.cmt_valid_reg/D
+   19.5 u_writeback.old_posterior_sign[146]_reg/SI
+   19.7 u_writeback.difference[1230]_reg/SI
+   19.9 g_check[1].u_check_node.difference[52]_reg/SI
+
+``eco/buffer.tcl`` put a BUFx2 in front of each, placed with every other cell locked, and grew one of them
+to HB1xp67 and then HB2xp67 over the next rounds:
+
+::
+
+   round 1: 8 buffers inserted, 0 grown, 0 taken back, 2 endpoints under 20 ps
+   round 2: 1 buffers inserted, 1 grown, 0 taken back, 1 endpoints under 20 ps
+   round 3: 0 buffers inserted, 1 grown, 0 taken back, 0 endpoints under 20 ps
+   round 3: corner ff setup 309.5 ps hold 20.0 ps
+   eco: 9 hold buffers, 0 endpoints under 20 ps
+   eco: 937 nets lose their wires
 
 Not run yet
 -----------

@@ -10,11 +10,16 @@ PYTHON ?= python3
 LEVELS = --top $(TOP_SIGNOFF) --engine $(ENGINE_SIGNOFF)
 NETLISTS = --top-netlist $(FINAL_TOP_NETLIST) --engine-netlist $(FINAL_ENGINE_NETLIST) --parasitics $(PARASITICS)
 
-.PHONY: flat-timing flat-timing-bad ir-placement ir-placement-bad idle-power idle-power-bad
+.PHONY: flat-timing flat-timing-bad ir-placement ir-placement-bad idle-power idle-power-bad compare-releases \
+	compare-releases-bad
 
 # flat timing of both levels
+# Release 1.1 asks for hold of at least 15 ps at every endpoint inside the
+# engines in flat timing too, as in the engine's own sign-off run.
+FLAT_ENGINE_HOLD_FLOOR ?= 0.015
 flat-timing:
-	$(PYTHON) scripts/flat_timing/run.py $(LEVELS) $(NETLISTS) --jobs 2 --threads 2 --output $(OWN)/flat_timing
+	$(PYTHON) scripts/flat_timing/run.py $(LEVELS) $(NETLISTS) --jobs 2 --threads 2 \
+	  --engine-hold-floor $(FLAT_ENGINE_HOLD_FLOOR) --output $(OWN)/flat_timing
 
 # The engine's parasitics give one path a load that fails at 1 GHz in all four instances.
 flat-timing-bad:

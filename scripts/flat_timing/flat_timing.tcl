@@ -67,3 +67,17 @@ foreach {check side} {setup max hold min} {
   report_checks -path_delay $side -group_path_count 5 -format full_clock_expanded -digits 3 \
     > $::env(OUTPUT)/$::env(MODE)_$corner.$check.rpt
 }
+
+# hold by level
+# Every endpoint under 50 ps of hold is read and counted to the engine when it
+# lies inside an engine instance, and to the top otherwise. A level with no
+# endpoint under 50 ps prints "none".
+set worst [dict create engine none top none]
+foreach path [find_timing_paths -path_delay min -slack_max 0.050 -group_path_count 1000000 -endpoint_path_count 1] {
+  set level [expr {[string match u_engine* [get_full_name [$path pin]]] ? "engine" : "top"}]
+  set slack [expr {[$path slack] * 1e9}]
+  if {[dict get $worst $level] eq "none" || $slack < [dict get $worst $level]} {
+    dict set worst $level $slack
+  }
+}
+puts "hold by level engine [dict get $worst engine] top [dict get $worst top]"

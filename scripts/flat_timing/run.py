@@ -48,13 +48,18 @@ def session(mode, corner, arguments):
     worst = dict(re.findall(r"^worst slack (max|min) (\S+)$", text, re.M))
     total = dict(re.findall(r"^tns (max|min) (\S+)$", text, re.M))
     annotation = re.search(r"^UNANNOTATED (\d+) PARTIAL (\d+)", text, re.M)
+    levels = re.search(r"^hold by level engine (\S+) top (\S+)$", text, re.M)
     if set(worst) != {"max", "min"} or set(total) != {"max", "min"} or (arguments.parasitics and not annotation):
         return label, f"no slack or annotation report in {log}"
+    if not levels:
+        return label, f"no hold by level in {log}"
     try:
         slacks = {check: (float(worst[side]), float(total[side])) for check, side in (("setup", "max"), ("hold", "min"))}
+        # "none": no endpoint of that level lies under the 50 ps that the script reads
+        slacks["by level"] = tuple(None if value == "none" else float(value) for value in levels.groups())
     except ValueError:
         return label, f"unreadable slack in {log}"
-    if any(abs(value) == float("inf") for pair in slacks.values() for value in pair):
+    if any(value is not None and abs(value) == float("inf") for pair in slacks.values() for value in pair):
         return label, f"no timed path in {log}"
     if arguments.parasitics and int(annotation[1]) + int(annotation[2]):
         return label, f"{int(annotation[1]) + int(annotation[2])} loaded drivers lack parasitics; see {log}"
@@ -72,6 +77,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--engine-hold-floor", type=float, default=0.0,
+                        help="least hold slack in ns at any endpoint inside an engine instance")
     arguments = parser.parse_args()
     arguments.top_netlist = arguments.top_netlist or os.path.join(arguments.top, "layout", "final.v")
     arguments.engine_netlist = arguments.engine_netlist or os.path.join(arguments.engine, "layout", "final.v")
@@ -92,23 +99,34 @@ def main():
 
     lines = [f"top {arguments.top_netlist}", f"engine {arguments.engine_netlist}",
              "parasitics " + ("extracted, SS and FF" if arguments.parasitics else "none, so wires have no delay"),
-             f"{'mode':<7}{'corner':<8}{'setup ns':>10}{'setup tns':>13}{'hold ns':>10}{'hold tns':>13}"]
-    errors, negative = [], []
+             f"engine hold floor {arguments.engine_hold_floor:.3f} ns",
+             f"{'mode':<7}{'corner':<8}{'setup ns':>10}{'setup tns':>13}{'hold ns':>10}{'hold tns':>13}"
+             f"{'engine hold':>13}{'top hold':>10}"]
+    errors, negative, thin = [], [], []
     for mode, corner in runs:
         outcome = outcomes[f"{mode}_{corner}"]
         if isinstance(outcome, str):
             errors.append(f"{mode} {corner.upper()}: {outcome}")
             continue
         (setup, setup_total), (hold, hold_total) = outcome["setup"], outcome["hold"]
-        lines.append(f"{mode:<7}{corner.upper():<8}{setup:>10.3f}{setup_total:>13.3f}{hold:>10.3f}{hold_total:>13.3f}")
+        engine, top = (">0.050" if value is None else f"{value:.4f}" for value in outcome["by level"])
+        lines.append(f"{mode:<7}{corner.upper():<8}{setup:>10.3f}{setup_total:>13.3f}{hold:>10.3f}{hold_total:>13.3f}"
+                     f"{engine:>13}{top:>10}")
         negative += [f"{check} {mode} {corner.upper()}" for check, slack in (("setup", setup), ("hold", hold)) if slack < 0]
+        engine_hold = outcome["by level"][0]
+        if engine_hold is not None and engine_hold < arguments.engine_hold_floor:
+            thin.append(f"{mode} {corner.upper()} {engine_hold:.4f} ns")
     lines.append(f"run time {time.time() - start:.0f} s")
     if errors:
         verdict = "FLAT TIMING FAIL: " + "; ".join(errors)
     elif negative:
         verdict = "FLAT TIMING FAIL: negative slack in " + ", ".join(negative)
+    elif thin:
+        verdict = (f"FLAT TIMING FAIL: engine hold under the floor of {arguments.engine_hold_floor:.3f} ns in "
+                   + ", ".join(thin))
     else:
-        verdict = "FLAT TIMING PASS: no negative slack in 3 modes at SS and FF"
+        verdict = ("FLAT TIMING PASS: no negative slack in 3 modes at SS and FF, and engine hold at least "
+                   f"{arguments.engine_hold_floor:.3f} ns")
     if not arguments.parasitics:
         verdict += " (without parasitics)"
     lines.append(verdict)
@@ -116,7 +134,7 @@ def main():
     with open(os.path.join(arguments.output, "summary.txt"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))
-    return 1 if errors or negative else 0
+    return 1 if errors or negative or thin else 0
 
 
 if __name__ == "__main__":
