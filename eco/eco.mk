@@ -103,3 +103,15 @@ $(TOP_ECO)/reports/final.png: $(TOP_ECO)/final.odb $(ENGINE_ECO)/bpd_engine.lef
 
 $(TOP_ECO)/reports/final_design.png: $(TOP_ECO)/final.odb $(ENGINE_ECO)/bpd_engine.lef scripts/layout_image
 	scripts/layout_image $< $@ --lef $(ENGINE_ECO)/bpd_engine.lef --view design
+
+# thin endpoints at FF before and after, by pin (eco/thin.tcl)
+.PHONY: eco-thin
+eco-thin: $(ENGINE_ECO)/thin_before.rpt $(ENGINE_ECO)/thin_after.rpt
+$(ENGINE_ECO)/thin_before.rpt: $(ENGINE)/final.odb $(ENGINE)/final.spef eco/thin.tcl eco/common.tcl
+	$(call openroad,bpd_engine,eco/thin.tcl,$@,\
+	  INPUT=$(ENGINE)/final.odb SPEF=$(ENGINE)/final.spef SDC=$(ENGINE_SDC) SETTINGS=flow/engine/settings.tcl \
+	  CORNERS="ss ff" $(ECO_TARGETS))
+$(ENGINE_ECO)/thin_after.rpt: $(ENGINE_ECO)/final.odb $(ENGINE_ECO)/final.spef eco/thin.tcl eco/common.tcl
+	$(call openroad,bpd_engine,eco/thin.tcl,$@,\
+	  INPUT=$(ENGINE_ECO)/final.odb SPEF=$(ENGINE_ECO)/final.spef SDC=$(ENGINE_SDC) SETTINGS=flow/engine/settings.tcl \
+	  CORNERS="ss ff" $(ECO_TARGETS))
