@@ -244,13 +244,17 @@ FORCE:
 # routed engine beside the top's build, which reads only release 1.0's views.
 # The sign-off runs of both releases overlap the top's build, and each top
 # run follows its engine's, since its levels check reads the engine's
-# verdict. The project's own checks then run side by side on the ECO's final
-# netlists, each into a log of its own. Every step runs after a failure too,
-# and the target fails at the end if any did. Release 1.1 is the ECO: its two
-# runs apply the release bars and write their figures to runs/signoff.csv.
-# Threads: the top build 8, the ECO 4 and then its engine run 4, release
-# 1.0's engine run 2; the two top runs 6 each; the own checks 4 (flat
-# timing), 4 (idle power), two for the monitors and one each for the rest.
+# verdict. Release 1.1 is the ECO. Its runs write their figures to
+# runs/signoff.csv, and a second run of each level then applies the release
+# bars, whose record check compares with those figures; signoff refuses
+# --release and --record in one run. The project's own checks run side by
+# side on the ECO's final netlists beside the top's release run, each into a
+# log of its own. Every step runs after a failure too, and the target fails
+# at the end if any did.
+# Threads: the top build 8, the ECO 4 and then its two engine runs 4, release
+# 1.0's engine run 2; the two top runs 6 each, then the top's release run 6
+# beside the own checks: 4 (flat timing), 4 (idle power), two for the
+# monitors and one each for the rest.
 SIGNOFF_ENGINE_JOBS ?= 4
 SIGNOFF_RUN_JOBS ?= 6
 SIGNOFF_LOGS := build/logs
@@ -262,9 +266,11 @@ signoff:
 	$(MAKE) final abstract
 	@mkdir -p $(SIGNOFF_LOGS)
 	failed=0; \
-	{ $(MAKE) eco-engine > $(SIGNOFF_LOGS)/eco_engine.log 2>&1 && \
-	  signoff run signoff/bpd_engine_eco.toml -j $(SIGNOFF_ENGINE_JOBS) --release --record \
-	    > $(SIGNOFF_LOGS)/signoff_bpd_engine_eco.log 2>&1; } & \
+	{ $(MAKE) eco-engine eco-thin > $(SIGNOFF_LOGS)/eco_engine.log 2>&1 && \
+	  signoff run signoff/bpd_engine_eco.toml -j $(SIGNOFF_ENGINE_JOBS) --record \
+	    > $(SIGNOFF_LOGS)/signoff_bpd_engine_eco.log 2>&1 && \
+	  signoff run signoff/bpd_engine_eco.toml -j $(SIGNOFF_ENGINE_JOBS) --release \
+	    --out build/signoff/bpd_engine_eco_release > $(SIGNOFF_LOGS)/signoff_bpd_engine_eco_release.log 2>&1; } & \
 	engine_eco=$$!; \
 	signoff run signoff/bpd_engine.toml -j 2 > $(SIGNOFF_LOGS)/signoff_bpd_engine.log 2>&1 & \
 	engine=$$!; \
@@ -272,18 +278,25 @@ signoff:
 	wait $$engine_eco || failed=1; \
 	$(MAKE) eco-top eco-images handoff || failed=1; \
 	wait $$engine || failed=1; \
-	cat $(SIGNOFF_LOGS)/eco_engine.log $(SIGNOFF_LOGS)/signoff_bpd_engine_eco.log $(SIGNOFF_LOGS)/signoff_bpd_engine.log; \
+	cat $(SIGNOFF_LOGS)/eco_engine.log $(SIGNOFF_LOGS)/signoff_bpd_engine_eco.log \
+	  $(SIGNOFF_LOGS)/signoff_bpd_engine_eco_release.log $(SIGNOFF_LOGS)/signoff_bpd_engine.log; \
 	signoff run signoff/longan_bpd.toml -j $(SIGNOFF_RUN_JOBS) > $(SIGNOFF_LOGS)/signoff_longan_bpd.log 2>&1 & \
 	top=$$!; \
-	signoff run signoff/longan_bpd_eco.toml -j $(SIGNOFF_RUN_JOBS) --release --record || failed=1; \
+	signoff run signoff/longan_bpd_eco.toml -j $(SIGNOFF_RUN_JOBS) --record || failed=1; \
 	wait $$top || failed=1; \
 	cat $(SIGNOFF_LOGS)/signoff_longan_bpd.log; \
+	signoff run signoff/longan_bpd_eco.toml -j $(SIGNOFF_RUN_JOBS) --release --out build/signoff/longan_bpd_eco_release \
+	  > $(SIGNOFF_LOGS)/signoff_longan_bpd_eco_release.log 2>&1 & \
+	top_release=$$!; \
 	scripts/run_parallel $(SIGNOFF_LOGS) \
 	  $(foreach check,$(OWN_CHECKS),"$(check)=$(MAKE) $(check) $(ECO_SIGNOFF)") \
 	  "slvt=$(MAKE) slvt CHECK_NETLISTS='build/signoff/longan_bpd_eco/layout/final.v build/signoff/bpd_engine_eco/layout/final.v'" \
 	  "scan-shift=$(MAKE) -f scripts/scan.mk scan-shift scan-shift-monitors-bad SCAN_DB=final ENGINE=$(ENGINE_ECO) TOP=$(TOP_ECO)" \
 	  "handoff-check=$(MAKE) handoff-check handoff-check-bad" \
-	  "monitors=$(MAKE) monitors monitors-bad" || failed=1; \
+	  "monitors=$(MAKE) monitors monitors-bad" \
+	  "compare=$(MAKE) compare-releases" || failed=1; \
+	wait $$top_release || failed=1; \
+	cat $(SIGNOFF_LOGS)/signoff_longan_bpd_eco_release.log; \
 	exit $$failed
 
 # hand-off views

@@ -55,13 +55,14 @@ idle-power-bad:
 	grep -qxF -f tests/cases/idle_power_bad/expect.txt $(OWN)/idle_power_bad.log
 	@echo "the idle power check rejected the bad case as expected"
 
-# before-and-after table of two releases' sign-off reports of one level
-COMPARE_BEFORE ?= build/signoff/bpd_engine/report.json
-COMPARE_AFTER ?= build/signoff/bpd_engine_eco/report.json
+# before-and-after tables of release 1.0's and release 1.1's sign-off reports
 compare-releases:
 	@mkdir -p $(OWN)
-	$(PYTHON) scripts/compare/releases.py $(COMPARE_BEFORE) $(COMPARE_AFTER) --labels "Release 1.0" "Release 1.1" \
-	  | tee $(OWN)/compare_releases.rst
+	for level in bpd_engine longan_bpd; do \
+	  $(PYTHON) scripts/compare/releases.py build/signoff/$$level/report.json build/signoff/$${level}_eco/report.json \
+	    --labels "Release 1.0" "Release 1.1" > $(OWN)/compare_$$level.rst; \
+	  cat $(OWN)/compare_$$level.rst; \
+	done
 
 # A report without the hold of func mode at FF must stop the table.
 compare-releases-bad:

@@ -32,20 +32,18 @@ def rows():
     yield ("Router violations", "router_violations", "count")
 
 
+FORMATS = {
+    "ps": lambda value: f"{value * 1000:+.1f} ps",
+    "count": lambda value: f"{int(value):,}",
+    "um2": lambda value: f"{value:,.1f} um2",
+    "um": lambda value: f"{value:,.0f} um",
+    "mW": lambda value: f"{value:.3f} mW",
+    "%": lambda value: f"{value:.2f}%",
+}
+
+
 def text(value, unit):
-    if unit == "ps":
-        return f"{value * 1000:+.1f} ps"
-    if unit == "count":
-        return f"{int(value):,}"
-    if unit == "um2":
-        return f"{value:,.1f} um2"
-    if unit == "um":
-        return f"{value:,.0f} um"
-    if unit == "mW":
-        return f"{value:.3f} mW"
-    if unit == "%":
-        return f"{value:.2f}%"
-    raise ValueError(unit)
+    return FORMATS[unit](value)
 
 
 def load(path):
