@@ -9,16 +9,20 @@ MX in the upper row, so that every engine's pin edge faces the spine. The
 ports, registers and reset outcomes are specified in :doc:`interface`, and the
 floorplan, clocking and budgets are derived in :doc:`specification`.
 
-The runs of record are the release build of commit 329739a, which is ``make
-signoff`` from a clean checkout with an empty build folder, run through in one
-piece, and every figure in this document comes from it. Both levels give
-SIGNOFF PASS on its outputs, with and without the release bars. The project's
-own checks pass on its outputs: flat timing, IR drop at each engine placement,
-standard-cell idle power (5.1% of full load, limit 15%), memory BIST and the
+The runs of record are those of release 1.1, the release build of commit
+0b781ae (runs/release_1_1_build.rst), and every figure in this document comes
+from it unless it names another run. Release 1.1 is release 1.0 with a hold
+ECO on the engine: the same RTL, the same engine pins, outline and LEF, and a
+top database byte-equal to release 1.0's. Only the engine's cells on thin
+hold paths (3,005 swapped in place and 9 hold buffers) and their wires
+changed, so the engine's timing views, GDS, netlist and SPEF are new, and the
+top's views follow from them. Both levels give SIGNOFF PASS on that build's
+outputs, and the engine with the release bars too. The project's own checks pass on
+its outputs: flat timing (with the engines' hold at least 15 ps), IR drop at
+each engine placement, standard-cell idle power, memory BIST and the
 four-state run on the final netlists, scan shift through every chain, and the
-SLVT share (0.8% of 142,652 cells, limit 32%). The hand-off views of release
-1.0 were gathered from that build by the release commit's ``make handoff``,
-which adds the supply pins to the Liberty copies.
+SLVT share. The hand-off views of release 1.1 are gathered from that build by
+``make handoff``.
 
 Hand-off views
 --------------
@@ -319,17 +323,17 @@ against a limit of 50 ps.
      - Setup, shift, SS
      - Hold, worst mode, FF
    * - Engine sign-off
-     - +13.6 ps
-     - +5,462.7 ps
-     - +5.0 ps
+     - +13.5 ps
+     - +5,458.8 ps
+     - +18.6 ps
    * - Top sign-off, engines as their Liberty models
      - +69.0 ps
      - +108.9 ps
      - +7.8 ps
    * - Flat timing, both final netlists with their SPEF
-     - +14 ps
+     - +13 ps
      - +105 ps
-     - +5 ps
+     - +16.4 ps inside the engines, +7.8 ps at the top's own endpoints
 
 Timing exceptions
 -----------------
@@ -526,20 +530,20 @@ level at peak against its share, 1.7% for the top (bumps to engine pins) and
      - VSS
      - Limit at peak
    * - Top, from the bumps
-     - 157.9 mW, of which the engines 150.3 mW and the window RAMs 6.0 mW
-     - 1.20% (8.39 mV, at u_engine1)
-     - 1.18% (8.26 mV, at u_engine2)
+     - 157.1 mW, of which the engines 149.5 mW and the window RAMs 6.0 mW
+     - 1.19% (8.34 mV, at u_engine1)
+     - 1.17% (8.22 mV, at u_engine2)
      - 1.7%
    * - Engine, from its M6 pins
-     - 37.6 mW, of which the macros 14.8 mW
-     - 0.38% (2.65 mV)
-     - 0.48% (3.35 mV)
+     - 37.4 mW, of which the macros 14.8 mW
+     - 0.38% (2.64 mV)
+     - 0.48% (3.34 mV)
      - 0.7%
 
 ``make ir-placement`` adds, for each engine placement and rail, the top's worst
 drop at that engine's supply pins to the engine's own worst drop, scales the
 sum by 1.25 and checks it against 3% of 0.70 V (21.0 mV). Every placement
-meets it, with 2.07% at worst.
+meets it, with 2.06% at worst.
 
 .. list-table::
    :header-rows: 1
@@ -554,59 +558,59 @@ meets it, with 2.07% at worst.
    * - u_engine0
      - lower left, R0
      - VDD
-     - 7.451
-     - 2.647
-     - 12.623
+     - 7.414
+     - 2.640
+     - 12.567
      - 1.80%
    * - u_engine0
      - lower left, R0
      - VSS
-     - 7.218
-     - 3.351
-     - 13.211
-     - 1.89%
+     - 7.183
+     - 3.341
+     - 13.155
+     - 1.88%
    * - u_engine1
      - lower right, R0
      - VDD
-     - 8.386
-     - 2.647
-     - 13.791
-     - 1.97%
+     - 8.345
+     - 2.640
+     - 13.731
+     - 1.96%
    * - u_engine1
      - lower right, R0
      - VSS
-     - 5.934
-     - 3.351
-     - 11.606
-     - 1.66%
+     - 5.905
+     - 3.341
+     - 11.557
+     - 1.65%
    * - u_engine2
      - upper left, MX
      - VDD
-     - 6.368
-     - 2.647
-     - 11.269
-     - 1.61%
+     - 6.337
+     - 2.640
+     - 11.221
+     - 1.60%
    * - u_engine2
      - upper left, MX
      - VSS
-     - 8.262
-     - 3.351
-     - 14.516
-     - 2.07%
+     - 8.222
+     - 3.341
+     - 14.454
+     - 2.06%
    * - u_engine3
      - upper right, MX
      - VDD
-     - 7.491
-     - 2.647
-     - 12.673
-     - 1.81%
+     - 7.454
+     - 2.640
+     - 12.617
+     - 1.80%
    * - u_engine3
      - upper right, MX
      - VSS
-     - 7.126
-     - 3.351
-     - 13.096
-     - 1.87%
+     - 7.091
+     - 3.341
+     - 13.040
+     - 1.86%
 
 Test
 ----

@@ -368,3 +368,23 @@ fill. The register files have a typical view only, so every path that starts or 
      - 0 router violations
      - 6,840 (with the register files)
      - bpd_engine_eco.rst
+   * - hold ECO, second run
+     - bpd_engine
+     - ``eco/`` with the slew ceiling, on the second build's routed engine: 3,005 cells changed in place, 20 moves taken back for slew, 9 hold buffers, routed; trial ``signoff run`` SIGNOFF PASS
+     - +13.5
+     - 0
+     - +18.6 (FF)
+     - 0
+     - 0 router violations, deck clean
+     - 4,583
+     - bpd_engine_eco.rst
+   * - release 1.1 build
+     - both
+     - clean checkout; release 1.0 remade byte-equal in DEF, netlist, SPEF and GDS; ECO, top with the ECO engine; make stopped at 16:55 and finished by hand (``--release`` with ``--record`` refused); SIGNOFF PASS at both levels, and with --release; own checks pass, flat engine hold +16.4 ps
+     - +13.5 / +69.0
+     - 0
+     - +18.6 / +7.8 (FF)
+     - 0
+     - 0 markers, deck clean
+     - 4,583 / 2,329
+     - release_1_1_build.rst
