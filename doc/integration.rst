@@ -17,7 +17,7 @@ top database byte-equal to release 1.0's. Only the engine's cells on thin
 hold paths (3,005 swapped in place and 9 hold buffers) and their wires
 changed, so the engine's timing views, GDS, netlist and SPEF are new, and the
 top's views follow from them. Both levels give SIGNOFF PASS on that build's
-outputs, and the engine with the release bars too. The project's own checks pass on
+outputs, with and without the release bars. The project's own checks pass on
 its outputs: flat timing (with the engines' hold at least 15 ps), IR drop at
 each engine placement, standard-cell idle power, memory BIST and the
 four-state run on the final netlists, scan shift through every chain, and the

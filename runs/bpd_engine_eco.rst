@@ -297,16 +297,16 @@ written again from the new engine views. The final stage reads the same slack as
    SIGNOFF PASS longan_bpd_eco: 31 passed; not applicable: frozen, antenna, record
 
 The configuration has no [frozen] table, for the reason given in it. The release run on the same outputs
-(``--release --out build/signoff/longan_bpd_eco_release``, from 19:38 UTC) had passed every check up to the
-mutants and the bench, and was still running when this record was written; its verdict is in
-``runs/release_1_1_build.rst`` if it landed.
+(``--release --out build/signoff/longan_bpd_eco_release``, 19:38 to 20:34 UTC) gives ``SIGNOFF PASS
+longan_bpd_eco: 32 passed; not applicable: frozen, antenna``, with its record check passing 20 of 20 figures
+and its fault check 1 of 1.
 
 The routed engine of release 1.1 is pictured in ``runs/bpd_engine_eco.png`` (``make eco-images``, drawn by
 ``scripts/layout_image`` from the ECO's final database in the release 1.1 build).
 
 The top's table compares the release 1.1 run with release 1.0's top run of the second build of v1.0, whose
-database, DEF, netlist, SPEF and GDS equal this build's (the release 1.1 build's own run of release 1.0's
-top was still running). It is written by ``scripts/compare/releases.py``:
+DEF, netlist, SPEF and GDS equal this build's; the release 1.1 build's own run of release 1.0's top gives
+the same figures. It is written by ``scripts/compare/releases.py``:
 
 =================================  ===========  ===========
 Figure (sign-off run)              Release 1.0  Release 1.1

@@ -37,8 +37,7 @@ Time (UTC)      Step
 18:51-18:59     ``make eco-top``: the top's final stage, GDS and views with the ECO engine
 18:59-19:38     ``signoff run signoff/longan_bpd_eco.toml -j 8 --record``: SIGNOFF PASS, 31 checks, beside
                 ``make eco-images handoff`` and release 1.0's top run (``signoff run signoff/longan_bpd.toml -j 3``)
-19:38-          ``signoff run signoff/longan_bpd_eco.toml -j 6 --release``: every check up to the mutants and
-                the bench passed; still running when this record was written (20:32)
+19:38-20:34     ``signoff run signoff/longan_bpd_eco.toml -j 6 --release``: SIGNOFF PASS, 32 checks
 19:44-20:18     the project's own checks side by side on the ECO's outputs: all pass (below)
 ==============  ==============================================================================================
 
@@ -99,8 +98,9 @@ final.odb and 7_route.odb of both levels        differ, in 449 bytes of the engi
 
 Release 1.0's engine run in this build (``signoff run signoff/bpd_engine.toml -j 2``) gives SIGNOFF PASS with
 setup +13.6 ps (0.013608 ns), hold +5.0 ps (0.00503 ns), 37.567 mW and 237,020 um of wire, the figures of the
-release build and of the second build. Release 1.0's top run of this build (``-j 3``, from 18:59) was still
-running when this record was written.
+release build and of the second build. Release 1.0's top run of this build (``signoff run signoff/longan_bpd.toml -j 3``, 18:59 to 20:34) gives
+SIGNOFF PASS, 32 checks, with every figure of the second build (setup +69.0 ps, hold +7.8 ps, 157.87 mW,
+120,812 um of wire).
 
 Results
 -------
@@ -109,7 +109,7 @@ Results
 Figure                                     bpd_engine_eco                          longan_bpd_eco
 =========================================  ======================================  ======================================
 Verdict (``--record`` run)                 SIGNOFF PASS, 29 checks                 SIGNOFF PASS, 31 checks
-Verdict with --release                     SIGNOFF PASS, 30 checks                 still running at 20:32
+Verdict with --release                     SIGNOFF PASS, 30 checks                 SIGNOFF PASS, 32 checks
 Setup, func and bist, SS                   +13.5 ps                                +69.0 ps
 Hold, every mode, FF                       +18.6 ps                                +7.8 ps (the top's own endpoints)
 Power, iterating window, TT                37.38 mW                                157.13 mW

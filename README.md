@@ -4,7 +4,7 @@ Longan-BPD is a soft-syndrome belief-propagation decoder for two [[144,12,12]] b
 
 ![Routed top level: the four engines as abstracts, the window RAMs, the standard cells of the spine and channel, and the signal pins](runs/longan_bpd_design.png)
 
-Release 1.1 (tag v1.1) is release 1.0 with a hold ECO on the engine. The RTL (frozen at b4782bc), the engine's pins, outline and LEF, and the top's routed database are those of release 1.0. The ECO in `eco/` raised the engine's worst hold at FF from +5.0 ps to +18.6 ps, with setup +13.5 ps at SS (from +13.6), by 3,005 same-footprint threshold-voltage and delay-cell swaps and 9 hold buffers (`runs/bpd_engine_eco.rst`). The release 1.1 build (`runs/release_1_1_build.rst`) remade release 1.0's databases from a clean checkout with an empty build folder, byte-equal to the second build of v1.0, then ran the ECO and the top's final stage with the new engine. On its outputs `signoff run` gives SIGNOFF PASS for both levels of release 1.1 (`signoff/bpd_engine_eco.toml`, `signoff/longan_bpd_eco.toml`), `signoff run --release` gives SIGNOFF PASS for the engine, the top's release run was still running at this commit (every check up to the mutants and the bench had passed), and every project script passes; flat timing reads +16.4 ps of hold at FF at the engines' endpoints, against a floor of 15 ps, and +7.8 ps at the top's own. That build is not one uninterrupted `make signoff`: it was stopped after 1 h 50 min, when a trial showed that the recipe's sign-off calls combined `--release` with `--record`, which signoff refuses, and its remaining steps ran by hand, in the corrected recipe's order, from commit 0b781ae, the commit release 1.1 is built from. The corrected `make signoff` has not run through in one piece. `signoff/pending` is empty.
+Release 1.1 (tag v1.1) is release 1.0 with a hold ECO on the engine. The RTL (frozen at b4782bc), the engine's pins, outline and LEF, and the top's routed database are those of release 1.0. The ECO in `eco/` raised the engine's worst hold at FF from +5.0 ps to +18.6 ps, with setup +13.5 ps at SS (from +13.6), by 3,005 same-footprint threshold-voltage and delay-cell swaps and 9 hold buffers (`runs/bpd_engine_eco.rst`). The release 1.1 build (`runs/release_1_1_build.rst`) remade release 1.0's databases from a clean checkout with an empty build folder, byte-equal to the second build of v1.0, then ran the ECO and the top's final stage with the new engine. On its outputs `signoff run` gives SIGNOFF PASS for both levels of release 1.1 (`signoff/bpd_engine_eco.toml`, `signoff/longan_bpd_eco.toml`), `signoff run --release` gives SIGNOFF PASS at both levels, and every project script passes; flat timing reads +16.4 ps of hold at FF at the engines' endpoints, against a floor of 15 ps, and +7.8 ps at the top's own. That build is not one uninterrupted `make signoff`: it was stopped after 1 h 50 min, when a trial showed that the recipe's sign-off calls combined `--release` with `--record`, which signoff refuses, and its remaining steps ran by hand, in the corrected recipe's order, from commit 0b781ae, the commit release 1.1 is built from. The corrected `make signoff` has not run through in one piece. `signoff/pending` is empty.
 
 Release 1.0 (tag v1.0) is signed off at its targets. `make signoff` from a clean checkout of commit 329739a, with an empty build folder on a new machine, ran through in one piece (22:01 to 02:48 UTC): `signoff run` gives SIGNOFF PASS for the engine `bpd_engine` and for the top `longan_bpd`, `signoff run --release` gives SIGNOFF PASS at both levels on the same outputs, and every project script passes (`runs/release_build.rst`). `signoff/pending` was empty at release 1.0. The RTL is frozen at commit b4782bc. The commits from 329739a to v1.0 change no design, constraint, flow or sign-off file: they add the pg_pin supplies of the hand-off Liberty copies, the white-box monitors, and the records, and `make handoff`, its read-back checks and the monitors ran from the release commit on that build. The grid under the bumps is pictured in `runs/longan_bpd_grid.png`.
 
@@ -37,7 +37,7 @@ Figures of the release 1.1 build (commit 0b781ae, `runs/release_1_1_build.rst`) 
 | Memory BIST of 38 macros through the TAP | passes on the final netlist | passes, 38 of 38 macros | release 1.1 build of 0b781ae, `make bist-gates` |
 | Scan shift through every chain | all chains | all 18 chains pass on the final netlists, and the clock-gate monitors catch the open wrapper gates | release 1.1 build of 0b781ae, scan-shift |
 | No unknown control output after reset | four-state run | passes, 43 control outputs | release 1.1 build of 0b781ae, `make fourstate-gates` |
-| Release bars | `signoff run --release` passes at both levels | release 1.1: SIGNOFF PASS for `bpd_engine_eco`; `longan_bpd_eco` still running at this commit (release 1.0: PASS at both levels) | release 1.1 build of 0b781ae, release runs |
+| Release bars | `signoff run --release` passes at both levels | SIGNOFF PASS at both levels of release 1.1 (`bpd_engine_eco`, `longan_bpd_eco`), as of release 1.0 | release 1.1 build of 0b781ae, release runs |
 | Survivors that show only inside the design | each caught by a test | 5 of 5 caught by the white-box monitors; 11 of 11 runs pass with them bound in | release build's RTL, commit d81707a, `make monitors monitors-bad` |
 
 Every SRAM timing and power figure rests on the kit's typical-only register-file views and is an estimate, and so does every top-level figure that rests on the engine's abstract.
@@ -94,4 +94,4 @@ Open, and known weaknesses (`signoff/pending` is empty):
 | Repeat of release 1.0 | closed: the second build of v1.0 gave every sign-off figure of both levels equal to the release build's, and the release 1.1 build remade both levels' DEF, netlist, SPEF and GDS byte-equal to it (`runs/release_build.rst`, `runs/release_1_1_build.rst`) |
 | CI time | `make ci` (through `.ci/run`, empty HOME, new build folder) took 17 min 58 s at commit 75897ad with nothing else running, and the landing CI of commit 481d425 passed in 1,027 s; it was not timed again here, since the machine ran the release 1.1 build |
 
-The sign-off command is the only sign-off. Both levels of release 1.1 give SIGNOFF PASS; with the release bars the engine passes and the top's run had not ended at this commit.
+The sign-off command is the only sign-off. Both levels of release 1.1 give SIGNOFF PASS, with and without the release bars.
