@@ -37,16 +37,16 @@ Thin paths
 On the routed database of release 1.0 (``7_route.spef``, func mode, FF) 2,854 endpoints lay under 20 ps,
 231 under 15 ps and 4 under 10 ps:
 
-=============  ==============  ==============
-Pin            Under 20 ps     Under 15 ps
-=============  ==============  ==============
-scan input SI  2,110           123
-D              493             53
-wdata_in       215             40
-raddr_in       19              8
-waddr_in       12              6
-wen_in, ren_in 5               1
-=============  ==============  ==============
+==============  ==============  ==============
+Pin             Under 20 ps     Under 15 ps
+==============  ==============  ==============
+scan input SI   2,110           123
+D               493             53
+wdata_in        215             40
+raddr_in        19              8
+waddr_in        12              6
+wen_in, ren_in  5               1
+==============  ==============  ==============
 
 Two causes left them there. The global-route stage repairs hold with a 15 ps margin, but it repairs slew
 last, and that stage's own report already reads +12.7 ps at FF. Detailed routing then takes a little more:
