@@ -4,7 +4,7 @@ Longan-BPD is a soft-syndrome belief-propagation decoder for two [[144,12,12]] b
 
 ![Routed top level: the four engines as abstracts, the window RAMs, the standard cells of the spine and channel, and the signal pins](runs/longan_bpd_design.png)
 
-Release 1.1 (tag v1.1) is release 1.0 with a hold ECO on the engine. The RTL (frozen at b4782bc), the engine's pins, outline and LEF, and the top's routed database are those of release 1.0. The ECO in `eco/` raised the engine's worst hold at FF from +5.0 ps to +18.6 ps, with setup +13.5 ps at SS (from +13.6), by 3,005 same-footprint threshold-voltage and delay-cell swaps and 9 hold buffers (`runs/bpd_engine_eco.rst`). The release 1.1 build (`runs/release_1_1_build.rst`) remade release 1.0's databases from a clean checkout with an empty build folder, byte-equal to the second build of v1.0, then ran the ECO and the top's final stage with the new engine. On its outputs `signoff run` gives SIGNOFF PASS for both levels of release 1.1 (`signoff/bpd_engine_eco.toml`, `signoff/longan_bpd_eco.toml`), `signoff run --release` gives SIGNOFF PASS at both levels, and every project script passes; flat timing reads +16.4 ps of hold at FF at the engines' endpoints, against a floor of 15 ps, and +7.8 ps at the top's own. That build is not one uninterrupted `make signoff`: it was stopped after 1 h 50 min, when a trial showed that the recipe's sign-off calls combined `--release` with `--record`, which signoff refuses, and its remaining steps ran by hand, in the corrected recipe's order, from commit 0b781ae, the commit release 1.1 is built from. The corrected `make signoff` has not run through in one piece. `signoff/pending` is empty.
+Release 1.1 (tag v1.1) is release 1.0 with a hold ECO on the engine. The RTL (frozen at b4782bc), the engine's pins, outline and LEF, and the top's routed database are those of release 1.0. The ECO in `eco/` raised the engine's worst hold at FF from +5.0 ps to +18.6 ps, with setup +13.5 ps at SS (from +13.6), by 3,005 same-footprint threshold-voltage and delay-cell swaps and 9 hold buffers (`runs/bpd_engine_eco.rst`). The release 1.1 build (`runs/release_1_1_build.rst`) remade release 1.0's databases from a clean checkout with an empty build folder, byte-equal to the second build of v1.0, then ran the ECO and the top's final stage with the new engine. On its outputs `signoff run` gives SIGNOFF PASS for both levels of release 1.1 (`signoff/bpd_engine_eco.toml`, `signoff/longan_bpd_eco.toml`), `signoff run --release` gives SIGNOFF PASS at both levels, and every project script passes; flat timing reads +16.4 ps of hold at FF at the engines' endpoints, against a floor of 15 ps, and +7.8 ps at the top's own. That build is not one uninterrupted `make signoff`: it was stopped after 1 h 50 min, when a trial showed that the recipe's sign-off calls combined `--release` with `--record`, which signoff refuses, and its remaining steps ran by hand, in the corrected recipe's order, from commit 0b781ae, the commit release 1.1 is built from. The corrected `make signoff` has not run through in one piece, and `signoff/pending` lists that as its one row.
 
 Release 1.0 (tag v1.0) is signed off at its targets. `make signoff` from a clean checkout of commit 329739a, with an empty build folder on a new machine, ran through in one piece (22:01 to 02:48 UTC): `signoff run` gives SIGNOFF PASS for the engine `bpd_engine` and for the top `longan_bpd`, `signoff run --release` gives SIGNOFF PASS at both levels on the same outputs, and every project script passes (`runs/release_build.rst`). `signoff/pending` was empty at release 1.0. The RTL is frozen at commit b4782bc. The commits from 329739a to v1.0 change no design, constraint, flow or sign-off file: they add the pg_pin supplies of the hand-off Liberty copies, the white-box monitors, and the records, and `make handoff`, its read-back checks and the monitors ran from the release commit on that build. The grid under the bumps is pictured in `runs/longan_bpd_grid.png`.
 
@@ -82,7 +82,7 @@ CI (`.ci/run`) runs `make ci`.
 
 Closed: the specification and review table, the reference model and its cases, the RTL of both levels (frozen at b4782bc), the bench, coverage and mutants at both levels (all in CI), scan stitching and the shift simulation, routing of both levels with no router marker, sign-off of both levels in one `make signoff` from a clean checkout (release build of 329739a), the engine's hold ECO and release 1.1 (hold +18.6 ps at FF in the engine's run, +16.4 ps inside the engines in flat timing), `signoff run --release` at both levels, the project's own checks on its outputs, the white-box monitors for the five survivors that show only inside the design, the interface and integration documents, and the hand-off views with pg_pin supplies, their scan and BIST descriptions and read-back checks.
 
-Open, and known weaknesses (`signoff/pending` is empty):
+Open, and known weaknesses (`signoff/pending` holds the first row below):
 
 | Item | State |
 |---|---|
