@@ -25,7 +25,7 @@ PYTHON ?= python3
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: floorplan pdn place cts grt route eco final abstract engine top bumps images check-floorplan \
-	check-floorplan-top check-floorplan-bad ci ci-signoff ci-flow ci-early FORCE
+	check-floorplan-top check-floorplan-bad ci ci-signoff ci-signoff-engine ci-signoff-top ci-layout ci-flow ci-early FORCE
 
 floorplan: $(ENGINE)/2_floorplan.odb $(TOP)/2_floorplan.odb
 pdn: $(ENGINE)/3_pdn.odb $(TOP)/3_pdn.odb
@@ -213,17 +213,35 @@ check-floorplan-top: $(TOP)/4_place.odb
 # The engine runs through placement, whose stages stop on an unconstrained
 # endpoint, a constraint that matches nothing or an unconnected supply. The
 # top is judged early on its netlist, since CI does not place it.
+# Three parts run side by side, each with its own output folders: the top's
+# bench, coverage and mutants (6 jobs), the engine's (4 jobs), and the
+# layout part, which builds the engine through placement and then runs the
+# early sign-off and the own checks in order (4 threads, 4 jobs). Run one
+# after the other at 12 jobs, they took 1,242 s in the landing CI of
+# commit 45966b7, over the 20 minutes that CI may take. The three parts
+# share no output, and their threads add up to 14 of the machine's 15 cores.
 SIGNOFF_JOBS ?= 12
+CI_TOP_JOBS ?= 6
+CI_ENGINE_JOBS ?= 4
+CI_LAYOUT_THREADS ?= 4
 
-ci: ci-signoff ci-flow ci-early ci-checks
+ci:
+	$(MAKE) -j3 --output-sync=target ci-signoff-top ci-signoff-engine ci-layout
+
+ci-layout:
+	$(MAKE) -j1 ci-flow ci-early ci-checks THREADS=$(CI_LAYOUT_THREADS) SIGNOFF_JOBS=$(CI_ENGINE_JOBS)
 
 # The ECO's configurations name layouts that CI does not build, so CI only
 # reads them.
-ci-signoff:
+ci-signoff: ci-signoff-engine ci-signoff-top
+
+ci-signoff-engine:
 	signoff validate signoff/bpd_engine_eco.toml
+	signoff run signoff/bpd_engine.toml -j $(CI_ENGINE_JOBS) --only lock,design,bench,mutants,coverage --out build/ci/bpd_engine
+
+ci-signoff-top:
 	signoff validate signoff/longan_bpd_eco.toml
-	signoff run signoff/bpd_engine.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/ci/bpd_engine
-	signoff run signoff/longan_bpd.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/ci/longan_bpd
+	signoff run signoff/longan_bpd.toml -j $(CI_TOP_JOBS) --only lock,design,bench,mutants,coverage --out build/ci/longan_bpd
 
 ci-checks: fourstate fourstate-bad slvt slvt-bad handoff-bist-bad compare-releases-bad
 
