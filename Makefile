@@ -220,16 +220,23 @@ check-floorplan-top: $(TOP)/4_place.odb
 # after the other at 12 jobs, they took 1,242 s in the landing CI of
 # commit 45966b7, over the 20 minutes that CI may take. The three parts
 # share no output, and their threads add up to 14 of the machine's 15 cores.
+# They run as three make processes through scripts/run_parallel, not as
+# make -j3 targets: .NOTPARALLEL above makes every make that reads this file
+# serial, and a -j3 sub-make ran the three parts one after the other (1,198 s
+# at commit c41508b, beside a build).
 SIGNOFF_JOBS ?= 12
 CI_TOP_JOBS ?= 6
 CI_ENGINE_JOBS ?= 4
 CI_LAYOUT_THREADS ?= 4
 
 ci:
-	$(MAKE) -j3 --output-sync=target ci-signoff-top ci-signoff-engine ci-layout
+	scripts/run_parallel build/logs/ci \
+	  "signoff-top=$(MAKE) ci-signoff-top" \
+	  "signoff-engine=$(MAKE) ci-signoff-engine" \
+	  "layout=$(MAKE) ci-layout"
 
 ci-layout:
-	$(MAKE) -j1 ci-flow ci-early ci-checks THREADS=$(CI_LAYOUT_THREADS) SIGNOFF_JOBS=$(CI_ENGINE_JOBS)
+	$(MAKE) ci-flow ci-early ci-checks THREADS=$(CI_LAYOUT_THREADS) SIGNOFF_JOBS=$(CI_ENGINE_JOBS)
 
 # The ECO's configurations name layouts that CI does not build, so CI only
 # reads them.
