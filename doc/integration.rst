@@ -9,9 +9,10 @@ MX in the upper row, so that every engine's pin edge faces the spine. The
 ports, registers and reset outcomes are specified in :doc:`interface`, and the
 floorplan, clocking and budgets are derived in :doc:`specification`.
 
-The runs of record are those of release 1.1, the release build of commit
-0b781ae (runs/release_1_1_build.rst), and every figure in this document comes
-from it unless it names another run. Release 1.1 is release 1.0 with a hold
+The runs of record are those of release 1.1, one make signoff of commit
+c41508b from a clean checkout (runs/release_1_1_build.rst), which repeated
+every sign-off figure of the first release 1.1 build of 0b781ae; every figure
+in this document comes from them unless it names another run. Release 1.1 is release 1.0 with a hold
 ECO on the engine: the same RTL, the same engine pins, outline and LEF, and a
 top database byte-equal to release 1.0's. Only the engine's cells on thin
 hold paths (3,005 swapped in place and 9 hold buffers) and their wires

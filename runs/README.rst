@@ -388,3 +388,13 @@ fill. The register files have a typical view only, so every path that starts or 
      - 0 markers, deck clean
      - 4,583 / 2,329
      - release_1_1_build.rst
+   * - release 1.1 build, one piece
+     - both
+     - one ``make signoff`` of c41508b from a clean checkout with an empty build folder, 2 h 53 min, exit 0: release 1.0 remade (SIGNOFF PASS at both levels, its figures repeated), ECO, top with the ECO engine; SIGNOFF PASS at both levels of release 1.1, with and without --release; own checks pass; signoff.csv unchanged
+     - +13.5 / +69.0
+     - 0
+     - +18.6 / +7.8 (FF)
+     - 0
+     - 0 markers, deck clean
+     - 4,583 / 2,329
+     - release_1_1_build.rst

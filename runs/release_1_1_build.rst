@@ -2,11 +2,106 @@ Release 1.1 build
 =================
 
 Release 1.1 is release 1.0 with the engine's hold ECO (``runs/bpd_engine_eco.rst``). This record covers its
-build: release 1.0's databases made again from a clean checkout, the ECO on the engine, the top with the new
-engine, both releases' sign-off runs and the project's own checks on the ECO's outputs.
+two builds. The build of record is the second, one ``make signoff`` of commit c41508b that ran through in one
+piece. The first, of 0b781ae, was stopped and finished by hand; its record follows the second's, and the
+before-and-after tables of both levels in ``runs/bpd_engine_eco.rst`` come from it.
+
+One-piece build of c41508b
+--------------------------
+
+A fresh clone of commit c41508b, with ``build`` a link to a new, empty folder under /var/cache on a machine
+whose earlier build folders were gone, ran ``make signoff`` (eight threads, the Makefile's default) from 01:12
+to 04:05 UTC, 2 h 53 min, and exited 0. Nothing in the clone changed while it ran. The later commits change
+only the ``ci`` target of the Makefile and the records. Two CI runs (``.ci/run``, each in a clone of its own)
+ran beside it from 01:12 to 01:42 UTC: 1,198 s at c41508b and 599 s at 0732fde (README, open items).
+
+==============  ==============================================================================================
+Time (UTC)      Step (from the build folder's file times and logs)
+==============  ==============================================================================================
+01:12           ``make signoff`` started
+01:12-01:55     release 1.0's engine: synthesis, floorplan, placement (01:16), clock tree (01:18), global route
+                (01:25), detailed route (01:50), ECO and final stage (01:53), GDS, LEF and Liberty at SS, TT and
+                FF (01:55)
+01:55-02:54     release 1.0's top: synthesis to placement (01:58), clock tree (02:04), global route (02:10),
+                detailed route (02:52), final stage and GDS (02:54)
+01:55-02:28     beside the top: the ECO on the engine (swaps, hold buffers, incremental route, final stage,
+                views) and the thin-path tables
+01:55-02:30     beside the top: ``signoff run signoff/bpd_engine.toml -j 2`` (release 1.0's engine)
+02:28-03:06     ``signoff run signoff/bpd_engine_eco.toml --record``, then ``--release``
+02:54-03:12     ``make eco-top eco-images handoff``
+03:12-03:38     ``signoff run signoff/longan_bpd_eco.toml --record``, beside release 1.0's top run
+03:38-04:05     ``signoff run signoff/longan_bpd_eco.toml --release``, beside the project's own checks
+                (03:38 to 03:53)
+04:05           ``make signoff`` exit status 0
+==============  ==============================================================================================
+
+Verdicts of the build's sign-off runs (the last line of each log):
+
+::
+
+   SIGNOFF PASS bpd_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bpd_engine_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bpd_engine_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS longan_bpd: 32 passed; not applicable: frozen, antenna
+   SIGNOFF PASS longan_bpd_eco: 31 passed; not applicable: frozen, antenna, record
+   SIGNOFF PASS longan_bpd_eco: 32 passed; not applicable: frozen, antenna
+
+The second and fifth lines are the ``--record`` runs, the third and sixth the ``--release`` runs. The
+``--record`` runs rewrote ``runs/signoff.csv`` in the clone, and the file came out unchanged (``git status``
+clean): every recorded figure of release 1.1 at both levels equals the first build's. Release 1.0's runs
+in the build do not record; their figures are compared in the table below.
+
+The figures lines of the six runs, compared with the first build (below) and the second build of v1.0
+(``runs/release_build.rst``):
+
+==========================  =============  ============  ============  ============  ==========  ============
+Run                         setup (ps)     hold (ps)     power (mW)    wire (um)     cell (um2)  first build
+==========================  =============  ============  ============  ============  ==========  ============
+bpd_engine                  +13.608        +5.03         37.567        2.3702e+05    4,581.9     equal
+bpd_engine_eco (both)       +13.509        +18.556       37.383        2.3702e+05    4,582.5     equal
+longan_bpd                  +68.976        +7.79         157.87        1.2081e+05    2,329.1     equal
+longan_bpd_eco (both)       +68.976        +7.79         157.13        1.2081e+05    2,329.1     equal
+==========================  =============  ============  ============  ============  ==========  ============
+
+The sign-off reports of the ECO levels give the other figures of the README's table, all equal to the first
+build's: port skew 20.7 and 37.8 ps, clock-pin slew 23.8 and 35.1 ps, IR drop 0.48% and 1.19%, macro power
+14.8 and 155.5 mW, 31,831 placed engine cells, with 3,005 resized and 9 added.
+
+The project's own checks, run by the recipe side by side on the ECO's outputs (``scripts/run_parallel``, logs
+in build/logs of the build), each with the figure that its log gives:
+
+======================================  ================================================================
+Check                                   Result
+======================================  ================================================================
+flat timing                             PASS; setup +13 ps at SS; hold at FF +16.4 ps at the engines'
+                                        endpoints (floor 15 ps) and +7.8 ps at the top's; 873 s
+IR at each engine placement             PASS; 2.06% at u_engine2 VSS (limit 3%)
+idle power                              PASS; 5.1% (4.862 mW idle against 95.865 mW iterating)
+memory BIST through the TAP             PASS; 38 of 38 macros, no fail flag
+four-state                              PASS; 43 control outputs for 1,000 core cycles
+SLVT share                              PASS; 0.8% of 142,688 cells
+scan shift                              PASS at both levels (5,135 engine scan flops, all in the
+                                        description); the clock-gate monitors reject the open wrapper
+                                        gates
+hand-off read-back                      PASS (views in OpenROAD and OpenSTA, SPEF, GDS, scan and BIST
+                                        descriptions, Liberty copies); every bad case rejected
+monitors                                PASS, 11 runs; every mutant patch caught
+release comparison                      PASS; the before-and-after tables of ``runs/bpd_engine_eco.rst``
+======================================  ================================================================
+
+The layout pictures that the build drew of the ECO engine and of the top's final layout
+(``runs/bpd_engine_eco.png``, ``runs/longan_bpd_final.png``) are byte-equal to the committed ones, drawn in
+the first build. The top's design picture (``runs/longan_bpd_design.png``) is now the one drawn in this build
+from the ECO top's database; the earlier one was drawn from release 1.0's.
+
+Not done in this build: a byte comparison of its databases with the earlier builds', whose build folders
+were gone from the machine; the comparison above is of the figures and of the recorded figures file.
+
+First build, of 0b781ae
+-----------------------
 
 How it ran
-----------
+~~~~~~~~~~
 
 A fresh clone of commit e5a2b8c, with ``build`` a link to a new, empty folder under /var/cache, ran
 ``THREADS=8 make signoff`` from 15:05 UTC. The build did not run through in one piece, and this section says
@@ -63,7 +158,7 @@ The corrected recipe has therefore not run through in one piece. Every file that
 stages read the same eco/ scripts at every one of them.
 
 Trials
-------
+~~~~~~
 
 Three faults of the recipe were found by trial runs on the second ECO run's outputs (``runs/bpd_engine_eco.rst``)
 in a separate build folder while this build ran, each before the build reached the step:
@@ -79,7 +174,7 @@ in a separate build folder while this build ran, each before the build reached t
   names that clash before the final stage renames them (0b781ae).
 
 Release 1.0 made again
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 The build remade release 1.0's databases before the ECO. Each output below was compared byte for byte
 (``cmp``) with the second build of v1.0 (``runs/release_build.rst``, "Second build"):
@@ -103,7 +198,7 @@ SIGNOFF PASS, 32 checks, with every figure of the second build (setup +69.0 ps, 
 120,812 um of wire).
 
 Results
--------
+~~~~~~~
 
 =========================================  ======================================  ======================================
 Figure                                     bpd_engine_eco                          longan_bpd_eco
