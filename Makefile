@@ -250,7 +250,7 @@ ci-signoff-top:
 	signoff validate signoff/longan_bpd_eco.toml
 	signoff run signoff/longan_bpd.toml -j $(CI_TOP_JOBS) --only lock,design,bench,mutants,coverage --out build/ci/longan_bpd
 
-ci-checks: fourstate fourstate-bad slvt slvt-bad handoff-bist-bad compare-releases-bad
+ci-checks: fourstate fourstate-bad slvt slvt-bad handoff-bist-bad compare-releases-bad flat-timing-bad
 
 ci-flow: check-floorplan check-floorplan-bad
 

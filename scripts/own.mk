@@ -21,14 +21,22 @@ flat-timing:
 	$(PYTHON) scripts/flat_timing/run.py $(LEVELS) $(NETLISTS) --jobs 2 --threads 2 \
 	  --engine-hold-floor $(FLAT_ENGINE_HOLD_FLOOR) --output $(OWN)/flat_timing
 
-# The engine's parasitics give one path a load that fails at 1 GHz in all four instances.
+# In the first bad case the engine's parasitics give one path a load that fails at 1 GHz in all four
+# instances. In the second the engine holds a register file, and its constraints lose their macro derates.
 flat-timing-bad:
 	@mkdir -p $(OWN)
 	! $(PYTHON) scripts/flat_timing/run.py --top tests/cases/flat_timing_bad/top \
 	  --engine tests/cases/flat_timing_bad/engine --output $(OWN)/flat_timing_bad > $(OWN)/flat_timing_bad.log 2>&1
 	cat $(OWN)/flat_timing_bad.log
 	grep -qxF -f tests/cases/flat_timing_bad/expect.txt $(OWN)/flat_timing_bad.log
-	@echo "the flat timing check rejected the bad case as expected"
+	grep -v -e '-cell_delay' constraints/bpd_engine.sdc > $(OWN)/flat_timing_underated.sdc
+	! $(PYTHON) scripts/flat_timing/run.py --top tests/cases/flat_timing_bad/top --engine tests/cases/flat_timing_underated \
+	  --engine-netlist tests/cases/flat_timing_underated/bpd_engine.v --parasitics none \
+	  --engine-sdc $(OWN)/flat_timing_underated.sdc --output $(OWN)/flat_timing_underated \
+	  > $(OWN)/flat_timing_underated.log 2>&1
+	cat $(OWN)/flat_timing_underated.log
+	grep -qxF -f tests/cases/flat_timing_underated/expect.txt $(OWN)/flat_timing_underated.log
+	@echo "the flat timing check rejected both bad cases as expected"
 
 # IR drop at each engine placement
 ir-placement:

@@ -9,8 +9,9 @@ import sys
 import time
 
 SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "flat_timing.tcl")
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 MODES = ("func", "shift", "bist")
-CORNERS = ("ss", "ff")
+CORNERS = ("ss", "tt", "ff")
 
 
 def fail(reason):
@@ -32,7 +33,8 @@ def session(mode, corner, arguments):
     if arguments.parasitics:
         spefs = {"TOP_SPEF": arguments.spefs[arguments.top, corner], "ENGINE_SPEF": arguments.spefs[arguments.engine, corner]}
     environment = dict(os.environ, CORNER=corner, MODE=mode, THREADS=str(arguments.threads), OUTPUT=arguments.output,
-                       TOP_NETLIST=arguments.top_netlist, ENGINE_NETLIST=arguments.engine_netlist, **spefs)
+                       TOP_NETLIST=arguments.top_netlist, ENGINE_NETLIST=arguments.engine_netlist,
+                       TOP_SDC=arguments.top_sdc, ENGINE_SDC=arguments.engine_sdc, **spefs)
     log = os.path.join(arguments.output, f"{label}.log")
     try:
         with open(log, "w") as handle:
@@ -53,6 +55,10 @@ def session(mode, corner, arguments):
         return label, f"no slack or annotation report in {log}"
     if not levels:
         return label, f"no hold by level in {log}"
+    macros = re.findall(r"^macro derate (\S+) instances (\d+) early (\S+) late (\S+)$", text, re.M)
+    reported = re.search(r"^macro derates reported (\d+)$", text, re.M)
+    if not reported or int(reported[1]) != len(macros):
+        return label, f"no complete macro derate report in {log}"
     try:
         slacks = {check: (float(worst[side]), float(total[side])) for check, side in (("setup", "max"), ("hold", "min"))}
         # "none": no endpoint of that level lies under the 50 ps that the script reads
@@ -63,6 +69,10 @@ def session(mode, corner, arguments):
         return label, f"no timed path in {log}"
     if arguments.parasitics and int(annotation[1]) + int(annotation[2]):
         return label, f"{int(annotation[1]) + int(annotation[2])} loaded drivers lack parasitics; see {log}"
+    try:
+        slacks["macros"] = {name: (int(count), float(early), float(late)) for name, count, early, late in macros}
+    except ValueError:
+        return label, f"unreadable macro derate in {log}"
     return label, slacks
 
 
@@ -79,13 +89,21 @@ def main():
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--engine-hold-floor", type=float, default=0.0,
                         help="least hold slack in ns at any endpoint inside an engine instance")
+    parser.add_argument("--top-sdc", default=os.path.join(ROOT, "constraints", "longan_bpd.sdc"))
+    parser.add_argument("--engine-sdc", default=os.path.join(ROOT, "constraints", "bpd_engine.sdc"),
+                        help="the engine's constraints, whose macro derates the flat session applies")
+    parser.add_argument("--macro-derate", type=float, default=0.10,
+                        help="least derate of a macro's own delays, early and late, since its view is typical only")
     arguments = parser.parse_args()
     arguments.top_netlist = arguments.top_netlist or os.path.join(arguments.top, "layout", "final.v")
     arguments.engine_netlist = arguments.engine_netlist or os.path.join(arguments.engine, "layout", "final.v")
     arguments.parasitics = arguments.parasitics == "extracted"
     arguments.output = os.path.abspath(arguments.output)
+    arguments.top_sdc = os.path.abspath(arguments.top_sdc)
+    arguments.engine_sdc = os.path.abspath(arguments.engine_sdc)
 
-    if missing := [path for path in (arguments.top_netlist, arguments.engine_netlist) if not os.path.isfile(path)]:
+    if missing := [path for path in (arguments.top_netlist, arguments.engine_netlist, arguments.top_sdc,
+                                     arguments.engine_sdc) if not os.path.isfile(path)]:
         fail("missing " + " ".join(missing))
     if arguments.parasitics:
         arguments.spefs = {(folder, corner): os.path.abspath(parasitics(folder, corner))
@@ -98,11 +116,11 @@ def main():
         outcomes = dict(pool.map(lambda run: session(*run, arguments), runs))
 
     lines = [f"top {arguments.top_netlist}", f"engine {arguments.engine_netlist}",
-             "parasitics " + ("extracted, SS and FF" if arguments.parasitics else "none, so wires have no delay"),
+             "parasitics " + ("extracted, SS, TT and FF" if arguments.parasitics else "none, so wires have no delay"),
              f"engine hold floor {arguments.engine_hold_floor:.3f} ns",
              f"{'mode':<7}{'corner':<8}{'setup ns':>10}{'setup tns':>13}{'hold ns':>10}{'hold tns':>13}"
              f"{'engine hold':>13}{'top hold':>10}"]
-    errors, negative, thin = [], [], []
+    errors, negative, thin, underated, macros = [], [], [], {}, {}
     for mode, corner in runs:
         outcome = outcomes[f"{mode}_{corner}"]
         if isinstance(outcome, str):
@@ -113,20 +131,29 @@ def main():
         lines.append(f"{mode:<7}{corner.upper():<8}{setup:>10.3f}{setup_total:>13.3f}{hold:>10.3f}{hold_total:>13.3f}"
                      f"{engine:>13}{top:>10}")
         negative += [f"{check} {mode} {corner.upper()}" for check, slack in (("setup", setup), ("hold", hold)) if slack < 0]
+        for name, (count, early, late) in outcome["macros"].items():
+            macros[name] = count
+            if early > 1 - arguments.macro_derate + 1e-9 or late < 1 + arguments.macro_derate - 1e-9:
+                underated.setdefault(f"{name} (early {early:.3f}, late {late:.3f})", []).append(
+                    f"{mode} {corner.upper()}")
         engine_hold = outcome["by level"][0]
         if engine_hold is not None and engine_hold < arguments.engine_hold_floor:
             thin.append(f"{mode} {corner.upper()} {engine_hold:.4f} ns")
+    lines.append("macros " + (", ".join(f"{name} x{count}" for name, count in sorted(macros.items())) or "none"))
     lines.append(f"run time {time.time() - start:.0f} s")
     if errors:
         verdict = "FLAT TIMING FAIL: " + "; ".join(errors)
+    elif underated:
+        verdict = (f"FLAT TIMING FAIL: macros timed without their {arguments.macro_derate:.0%} derate: "
+                   + "; ".join(f"{name} in {', '.join(runs)}" for name, runs in sorted(underated.items())))
     elif negative:
         verdict = "FLAT TIMING FAIL: negative slack in " + ", ".join(negative)
     elif thin:
         verdict = (f"FLAT TIMING FAIL: engine hold under the floor of {arguments.engine_hold_floor:.3f} ns in "
                    + ", ".join(thin))
     else:
-        verdict = ("FLAT TIMING PASS: no negative slack in 3 modes at SS and FF, and engine hold at least "
-                   f"{arguments.engine_hold_floor:.3f} ns")
+        verdict = ("FLAT TIMING PASS: no negative slack in 3 modes at SS, TT and FF, engine hold at least "
+                   f"{arguments.engine_hold_floor:.3f} ns, and every macro derated by {arguments.macro_derate:.0%}")
     if not arguments.parasitics:
         verdict += " (without parasitics)"
     lines.append(verdict)
@@ -134,7 +161,7 @@ def main():
     with open(os.path.join(arguments.output, "summary.txt"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))
-    return 1 if errors or negative or thin else 0
+    return 1 if errors or underated or negative or thin else 0
 
 
 if __name__ == "__main__":
