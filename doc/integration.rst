@@ -226,9 +226,11 @@ The block starts as follows:
 #. Release the resets in any order, trst_n with tms high.
    s_axis_tready rises once both sides of the input FIFO are out of reset and
    their handshake is done.
-#. Send a one-beat dummy packet (any header, tlast high). The parser discards
-   beats through the first tlast after a reset, so without it the first real
-   packet would be lost.
+#. Send a one-beat dummy packet (any header but a configuration header, tlast
+   high), offered no earlier than 20 ns after the last reset pin rises, so
+   that it is taken after the FIFO handshake. The parser discards beats
+   through the first tlast after a reset, so without it the first real packet
+   would be lost.
 #. Send a configuration packet if the reset values do not serve, then one
    round packet every 1.0 us.
 
@@ -243,7 +245,9 @@ core cycles. The sustained bench run at maximum noise measured 1,958 cycles
    * - Event
      - What the system does
    * - Any reset of the decoder
-     - sends the dummy packet again before the next round
+     - sends the dummy packet again before the next round (any header but a
+       configuration header, tlast high), no earlier than 20 ns after the last
+       reset pin rises
    * - Core reset
      - restarts its Pauli frame, because decoding restarts with a zero
        syndrome history, and drops the partial m_axis packet that the reset

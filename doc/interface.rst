@@ -4,7 +4,8 @@ Longan-BPD interface
 longan_bpd has three clock domains, each with its own reset. The input stream
 runs on clk_in, the decoder and the output stream on clk_core, and the test
 access port on tck. Beats on s_axis cross into clk_core through a FIFO of 16
-entries. The packet parser writes round packets into the window buffer and
+entries and a one-beat output register, so 17 beats can wait behind a stopped
+parser. The packet parser writes round packets into the window buffer and
 configuration packets into the shadow configuration set. Four bpd_engine
 instances decode the slides, and their commits leave on m_axis as Pauli-frame
 updates. The decoding rules behind the data are in :doc:`specification`.
@@ -67,9 +68,11 @@ the reset value given in the table with the latency given under Resets.
      - clk_in
      - 0
      - west
-     - the FIFO takes a beat. Low while the FIFO is full (16 beats), while
-       either side of the FIFO is in reset or in its reset handshake, and from
-       the start of a memory BIST run to the next core reset
+     - the FIFO takes a beat. Low while the FIFO's 16 entries are full (17
+       beats wait behind a stopped parser, one of them in the output
+       register), while either side of the FIFO is in reset or in its reset
+       handshake, and from the start of a memory BIST run to the next core
+       reset
    * - clk_core
      - in
      - 1
@@ -299,9 +302,16 @@ The parser accepts a packet only when its tlast arrives on the expected beat.
 Words of a dropped round may already have been written to the window buffer,
 but the round does not count, and the next accepted round overwrites all 48 of
 its words. The next accepted round therefore takes the dropped round's place
-in the slide. The source must send a one-beat dummy packet (any header, tlast
-high) after it starts and after each reset of the decoder, so that the discard
-after a reset ends on it.
+in the slide. The source must send a one-beat dummy packet (any header but a
+configuration header, tlast high) after it starts and after each reset of the
+decoder, offered no earlier than 20 ns after the last reset pin rises, so that
+it is taken after the FIFO handshake and the discard after the reset ends on
+it. At the rated clocks the core side is reset within 4 ns of the pin's fall,
+and s_axis_tready falls within 16.2 ns after that, so a dummy offered earlier
+can be taken before the fall and lost with the FIFO. A configuration header is
+excluded because the discard ends on the first tlast, which can belong to the
+rest of a packet sent after the handshake, and a configuration dummy would
+then be parsed.
 
 Output stream
 -------------
@@ -354,7 +364,8 @@ The rules for sending are:
   counts as in progress until its beat 5 has been loaded into the output
   register.
 * When several engines can start, they are served round robin, starting from
-  the engine after the last one served (engine 0 after a core reset).
+  the engine after the last one served (after a core reset, engine 0 is
+  served first).
 * A started packet is sent through its tlast beat, holding its beat while
   m_axis_tready is low.
 * Slide 0 after a core reset commits nothing, so no packet is sent for it.
@@ -482,8 +493,9 @@ A run is started and read through the TAP:
 
 #. Load MBIST_CTRL, shift in 1 and pass Update-DR. The request rises.
 #. The BIST controller sees the request through a two-stage synchronizer on
-   clk_core and raises the acknowledge for as long as it sees the request
-   high. It starts a run on a rising edge of the synchronized request when it
+   clk_core, in the cycle after the second rising clk_core edge after the
+   request rises (the third if the first synchronizer stage settles late),
+   and raises the acknowledge for as long as it sees the request high. It starts a run on a rising edge of the synchronized request when it
    has seen the request low since its reset and no run is in progress. A run
    sets bist_mode, halts the parser and decoding, and clears done, aborted
    and the fail flags.
@@ -664,7 +676,8 @@ but scan_en and test_mode, which are static, is synchronous to clk_core.
      - in
      - 8
      -
-     - address, ignored by a macro at or above its depth
+     - address. A macro is not written at or above its depth, and a read
+       there is not compared
    * - bist_pattern
      - in
      - 1
@@ -705,16 +718,17 @@ win_last on the 36th. win_ready is high while the engine waits for or takes
 window words. Once high, it stays high until the transfer that carries
 win_last and falls in the next cycle, so a source that has seen it high may
 send all 36 words without a stall. win_ready is low in reset, during the
-initialization pass and while bist_mode is high. A word offered with
-win_ready low is not taken.
+initialization pass and while bist_mode is high, from the first rising edge
+that samples bist_mode high. A word offered with win_ready low is not taken.
 
 The ``cfg_`` pins are sampled into engine registers with the first window word
 of each slide, and the engine ignores them at every other time. The top
 changes them only when distribution starts, with all engines idle.
 
 sts_busy rises in the cycle after the first window word is taken and falls in
-the cycle after the last commit beat is taken (for slide 0, which commits
-nothing, at the end of its drain). sts_converged and sts_iterations are
+the cycle after the last commit beat is taken. For slide 0, which commits
+nothing, it falls 48 cycles plus the number of layers after the last window
+word is taken (40 cycles with no layer). sts_converged and sts_iterations are
 updated at the end of each drain and hold until the next.
 
 Commit
@@ -730,8 +744,9 @@ Memory BIST at the engine
 With bist_mode high, the wrappers take their macro ports from the ``bist_``
 inputs after the engine's input registers. An operation at the pins in cycle
 c reaches the macros in cycle c+1, and a read mismatch sets its bist_fail bit
-from cycle c+3. bist_clear clears all nine flags, ahead of any compare in the
-same cycle. While bist_mode is high the engine's control state holds, no layer
+from cycle c+3. A bist_clear at the pins in cycle c clears all nine flags from
+cycle c+2. It removes the result of every read issued at the pins before
+cycle c, and a read issued in cycle c or later sets its flag as usual. While bist_mode is high the engine's control state holds, no layer
 is issued and no commit beat is loaded (a beat already on ``cmt_`` is held
 until it is taken). The macros are then no longer valid for decoding, so the
 engine must be reset after bist_mode has been high.
@@ -845,7 +860,9 @@ A core reset alone has these effects:
 * The core side of the FIFO sets its reset flag, which the input side sees
   through its synchronizer. s_axis_tready falls within four rising edges of
   clk_in after the core side is reset, and beats taken before then are lost
-  with the rest of the FIFO. Both pointers are held at zero, and
+  with the rest of the FIFO. Within those four edges s_axis_tready can also
+  rise, when the input side's own handshake ends there, and beats taken then
+  are lost. Both pointers are held at zero, and
   s_axis_tready stays low until both sides are out of reset and the
   handshake is done.
 * The parser discards through the first tlast after the reset. Both
@@ -873,9 +890,9 @@ side's reset flag, which stays set until the core side has seen it.
 s_axis_tready falls after the second rising clk_in edge that samples the pin
 low, so a beat can still be taken at those two edges. The core side sees the
 flag within three rising clk_core edges after the input side is reset, and
-the beats that it reads before then are parsed as usual. Both pointers are
-then held at zero, so the other beats in the FIFO are lost, and
-s_axis_tready stays low until both sides are out of reset and the handshake
+the beats that the parser takes before then are parsed as usual. Both
+pointers are then held at zero, so the other beats, up to 17 with the one in
+the FIFO's output register, are lost, and s_axis_tready stays low until both sides are out of reset and the handshake
 is done.
 
 The parser then drops the packet that it was reading and discards through the
@@ -949,7 +966,8 @@ Stream and window buffer
      - They never meet, because the snapshot written belongs to the half
        being filled and the snapshot read to the full half.
    * - Both halves full and beats arriving
-     - The parser stops reading, the FIFO fills and s_axis_tready falls.
+     - The parser stops reading. The FIFO's 16 entries and its output
+       register fill with 17 beats, and s_axis_tready falls.
    * - ``cfg_`` pins and a slide in flight
      - The pins change only when distribution starts, with all four engines
        idle, and an engine samples them only with its first window word.

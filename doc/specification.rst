@@ -247,8 +247,8 @@ engine a slide runs: load of 36 row words, iteration, drain, commit of rounds
 r0 to r0+2 (12 beats and the boundary update), then idle with win_ready high.
 
 The schedule fixes the engine's timing. With cmt_ready held high, the last
-commit beat follows the transfer of the last window word by a constant number
-of cycles plus the number of layers issued in the slide, so two slides that
+commit beat follows the transfer of the last window word by 65 cycles plus
+the number of layers issued in the slide, so two slides that
 issue the same number of layers take the same time. A slide that issues no
 layer has no pipeline to drain and is 8 cycles shorter than that sum.
 
@@ -351,7 +351,7 @@ cfg_max_iter when cfg_enable is 1 and 0 otherwise. Layers are numbered from 0
 within the slide.
 
 Early stop keeps a count of consecutive good layers, updated at each layer's
-write stage and cleared by a bad layer. If the count reaches 72 at layer n,
+write stage and cleared by a bad layer and at the start of each slide. If the count reaches 72 at layer n,
 the layers up to n+8 that are already in flight are completed and no later
 layer is issued, so the slide issues min(limit, n+9) layers. The slide is
 converged when the count is at least 72 after the write of the last issued
@@ -449,9 +449,14 @@ sustained run at maximum noise, which must not exceed 3,000 cycles.
    * - Slide
      - about 1,907
 
-By the same estimate, a cfg_max_iter of up to 39 keeps a slide at maximum
-noise within 3,000 cycles. Larger values are accepted, and the input stream is
-then back-pressured once both window-buffer halves are full.
+A cfg_max_iter of up to 38 keeps a slide at maximum noise within 3,000
+cycles. In an RTL simulation at maximum noise with every engine at its
+iteration limit (run record Slide time at the iteration limit), a slide takes
+211 cycles plus 72 for each iteration, from the first cycle of distribution to
+the slowest engine's last commit beat: 1,939 cycles at 24, 2,947 at 38 and
+3,019 at 39. The first window word reaches the engines 3 cycles after
+distribution starts. Larger values are accepted, and the input stream is then
+back-pressured once both window-buffer halves are full.
 
 Top level
 ---------
@@ -462,8 +467,8 @@ Top level
    * - Unit
      - Function
    * - Input synchronizer
-     - asynchronous FIFO, 16 entries of 65 bits (tdata, tlast), Gray
-       pointers, clk_in to clk_core
+     - asynchronous FIFO, 16 entries of 65 bits (tdata, tlast) and a
+       one-beat output register, Gray pointers, clk_in to clk_core
    * - Packet parser
      - round and configuration packets, framing, resynchronization after a
        reset
@@ -635,8 +640,9 @@ operation per cycle:
 That is 10 operations per address, or 2,560 cycles for a run plus the
 pipeline latency. The operations are broadcast over a registered ``bist_`` bus
 with two stages to each engine's macros (a top register, then the engine's
-input register), and the top's wrappers see the same delay. A macro
-ignores addresses at or above its depth. Writes use an all-ones mask and write
+input register), and the top's wrappers see the same delay. A macro ignores
+addresses at or above its depth. It is not written there, and a read there is
+not compared. Writes use an all-ones mask and write
 bist_pattern to all bits. A read in cycle c returns data in c+1, which the
 wrapper compares on all 64 bits with bist_pattern delayed to match, and a
 mismatch sets that macro's sticky fail flag. The TAP access and the status

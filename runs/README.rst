@@ -398,3 +398,7 @@ fill. The register files have a typical view only, so every path that starts or 
      - 0 markers, deck clean
      - 4,583 / 2,329
      - release_1_1_build.rst
+
+One simulation run outside the layout flow is recorded here too. ``scripts/slide_timing/run.py`` measures
+a slide at maximum noise with every engine at its iteration limit, for the specification's largest
+cfg_max_iter within 3,000 cycles (``slide_timing.rst``).
