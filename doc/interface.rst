@@ -925,7 +925,11 @@ In the first cycles after a reset ends:
   meanwhile is not taken. It is low in the first clk_in cycle after rst_in_n
   rises. After a core reset alone it is low from the fall given under Core
   reset, which can come after the release when rst_core_n is held for its
-  minimum length.
+  minimum length. s_axis_tready is high from the tenth rising clk_in edge
+  after the later reset pin rises at the latest, counting the first edge that
+  samples that pin high as the first, or from the seventh when no
+  synchronizer settles late. The bound holds with four clk_core periods in
+  one clk_in period, as at the rated clocks.
 * win_ready stays low until its rise given under Core reset, and no output
   packet is sent before the first commit of slide 1.
 * The TAP is in Test-Logic-Reset with IDCODE selected, so the first DR scan

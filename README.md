@@ -48,7 +48,7 @@ The repository needs the installed tools of the ASAP7 machine image: Yosys (with
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: bench, mutants, coverage, the engine through placement with the floorplan check, early sign-off at both levels, the four-state and SLVT checks |
+| `make ci` | the test command: bench, mutants, coverage, the engine through placement with the floorplan check, early sign-off at both levels, the four-state and SLVT checks, and the bad cases of the flat-timing check |
 | `make synth` | synthesized netlists of both levels |
 | `make place` | both levels through placement |
 | `make final abstract` | the engine's routed database, GDS, netlist, SPEF, and its LEF and Liberty for SS, TT and FF |
@@ -91,6 +91,6 @@ Open, and known weaknesses (`signoff/pending` is empty; none of these rows is a 
 | Hand-off Liberty supplies | added from the LEF after write_timing_model; the read-back check now reads both levels' copies at each corner, but no power-aware tool has read them |
 | Reset synchronizer | the bench's check that s_axis_tready is low in the first clk_in cycle after a 16-cycle core reset holds in simulation only, since a metastable first sample could carry it past the reset (`doc/interface.rst`) |
 | Repeat of release 1.0 | closed: the second build of v1.0 gave every sign-off figure of both levels equal to the release build's, the first release 1.1 build remade both levels' DEF, netlist, SPEF and GDS byte-equal to it, and the one-piece release 1.1 build of c41508b gave release 1.0's sign-off figures at both levels once more (`runs/release_build.rst`, `runs/release_1_1_build.rst`) |
-| CI time | `make ci` (through `.ci/run`, empty HOME, new build folder) runs its three parts (the top's bench runs, the engine's, the layout part) side by side as three make processes: 443 s (7 min 23 s) at commit 407751f with nothing else running, and 599 s at 0732fde beside the release 1.1 build's `make signoff`. The landing CI of 45966b7, with the parts one after the other, took 1,242 s, over the 20 minutes allowed; at c41508b a `make -j3` inside the Makefile still ran them one after the other, since the Makefile is `.NOTPARALLEL` (1,198 s beside the same build). The landing CI of 0732fde or later is not on record here |
+| CI time | closed: `make ci` (through `.ci/run`, empty HOME, new build folder) runs its three parts (the top's bench runs, the engine's, the layout part) side by side as three make processes. The landing CI of 056e004 passed in 465 s, and a local run at 407751f with nothing else running took 443 s. The layout part now also runs `flat-timing-bad` |
 
 The sign-off command is the only sign-off. Both levels of release 1.1 give SIGNOFF PASS, with and without the release bars.
