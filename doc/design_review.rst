@@ -101,7 +101,8 @@ R11 to R14 from a second reading of the fixed plan. Every fix is part of
        a payload beat can be taken as a header or a configuration packet.
      - medium
      - The parser discards through the first tlast after a reset of either
-       domain, and the source sends a one-beat dummy packet.
+       domain, and the source sends a one-beat dummy packet without a
+       configuration header, after the FIFO handshake.
      - +test=resets (case skip_round), +test=reset_length
    * - R13
      - A core reset while the BIST request is high leaves the request waiting
