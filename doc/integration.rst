@@ -10,16 +10,18 @@ ports, registers and reset outcomes are specified in :doc:`interface`, and the
 floorplan, clocking and budgets are derived in :doc:`specification`.
 
 The runs of record are those of release 1.1, one make signoff of commit
-c41508b from a clean checkout (runs/release_1_1_build.rst), which repeated
-every sign-off figure of the first release 1.1 build of 0b781ae; every figure
-in this document comes from them unless it names another run. Release 1.1 is release 1.0 with a hold
+45bd844 from a clean checkout (run record Release 1.1 build, section Build of
+45bd844), which repeated every sign-off figure of the earlier release 1.1
+builds; every figure in this document comes from them unless it names another
+run. Release 1.1 is release 1.0 with a hold
 ECO on the engine: the same RTL, the same engine pins, outline and LEF, and a
 top database byte-equal to release 1.0's. Only the engine's cells on thin
 hold paths (3,005 swapped in place and 9 hold buffers) and their wires
 changed, so the engine's timing views, GDS, netlist and SPEF are new, and the
 top's views follow from them. Both levels give SIGNOFF PASS on that build's
 outputs, with and without the release bars. The project's own checks pass on
-its outputs: flat timing (with the engines' hold at least 15 ps), IR drop at
+its outputs: flat timing (with the engines' hold at least 15 ps and every
+macro of both levels derated by 10%), IR drop at
 each engine placement, standard-cell idle power, memory BIST and the
 four-state run on the final netlists, scan shift through every chain, and the
 SLVT share. The hand-off views of release 1.1 are gathered from that build by
@@ -335,7 +337,7 @@ against a limit of 50 ps.
      - +69.0 ps
      - +108.9 ps
      - +7.8 ps
-   * - Flat timing, both final netlists with their SPEF
+   * - Flat timing, both final netlists with their SPEF, every macro derated
      - +13 ps
      - +105 ps
      - +16.4 ps inside the engines, +7.8 ps at the top's own endpoints

@@ -1046,7 +1046,8 @@ Targets that sign-off does not measure
      - Measured by
    * - Flat timing across the hierarchy
      - no negative slack in any mode or corner
-     - flat-timing script in OpenSTA, both netlists and all SPEF files
+     - flat-timing script in OpenSTA, both netlists and all SPEF files, with
+       the macro derates of both levels
    * - Static IR drop at each engine placement
      - 2.4% per rail at peak power (3.0% at 1.25 times peak)
      - IR-per-placement script on both levels' IR results

@@ -398,6 +398,16 @@ fill. The register files have a typical view only, so every path that starts or 
      - 0 markers, deck clean
      - 4,583 / 2,329
      - release_1_1_build.rst
+   * - release 1.1 build, flat derates
+     - both
+     - one ``make signoff`` of 45bd844 from a clean checkout with an empty build folder, 3 h 18 min, exit 0; flat timing now derates every macro of both levels and times TT too; SIGNOFF PASS at both levels of both releases, every figure equal to the build of c41508b; own checks pass, flat engine hold +16.4 ps
+     - +13.5 / +69.0
+     - 0
+     - +18.6 / +7.8 (FF)
+     - 0
+     - 0 markers, deck clean
+     - 4,583 / 2,329
+     - release_1_1_build.rst
 
 One simulation run outside the layout flow is recorded here too. ``scripts/slide_timing/run.py`` measures
 a slide at maximum noise with every engine at its iteration limit, for the specification's largest

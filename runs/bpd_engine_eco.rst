@@ -364,7 +364,9 @@ endpoints and fails under a floor of 15 ps there:
    FLAT TIMING PASS: no negative slack in 3 modes at SS and FF, and engine hold at least 0.015 ns
 
 Hold inside the engines reads +16.4 ps at FF, 2.2 ps under the engine's own run (+18.6 ps), within the 4 to
-6 ps that the target allows for. The worst hold of the whole design, +7.8 ps, lies at the top's own
+6 ps that the target allows for. This run derated only the top's macros by 10%, and the engines' register
+files by the global 5%. The build of 45bd844 derates every macro of both levels and times TT too, with the
+same worst slacks (``release_1_1_build.rst``). The worst hold of the whole design, +7.8 ps, lies at the top's own
 endpoints, as in release 1.0's top run; the ECO did not touch the top. On release 1.0's outputs the same
 check fails, with the engines' hold at 5.0 ps in func and bist and 14.8 ps in shift (a run on the second
 build of v1.0, once, to see the floor fail).

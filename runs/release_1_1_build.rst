@@ -2,12 +2,116 @@ Release 1.1 build
 =================
 
 Release 1.1 is release 1.0 with the engine's hold ECO (``runs/bpd_engine_eco.rst``). This record covers its
-two builds. The build of record is the second, one ``make signoff`` of commit c41508b that ran through in one
-piece. The first, of 0b781ae, was stopped and finished by hand; its record follows the second's, and the
-before-and-after tables of both levels in ``runs/bpd_engine_eco.rst`` come from it.
+three builds. The build of record is the third, one ``make signoff`` of commit 45bd844, whose flat timing
+derates the macros of both levels. The second, of c41508b, also ran through in one piece, and the first, of
+0b781ae, was stopped and finished by hand; their records follow, and the before-and-after tables of both
+levels in ``runs/bpd_engine_eco.rst`` come from the first.
 
-One-piece build of c41508b
---------------------------
+Build of 45bd844
+----------------
+
+Flat timing had linked the engine's netlist under all four instances and sourced only the top's
+constraints, whose macro derate names fakeram_256x64 alone. The 36 register files of the engines were
+therefore timed with the global 0.95 and 1.05 in place of the 0.90 and 1.10 of the engine's own sign-off.
+Commit 45bd844 applies the engine's cell-delay derates in the flat session after the top's constraints,
+reports the factors that each instantiated macro master carries, fails the check when one carries less
+than 10% either way, and times TT beside SS and FF. Before the mend, the same script with the new report
+failed on a small engine with one register file and the engine's real constraints:
+
+::
+
+   FLAT TIMING FAIL: macros timed without their 10% derate: fakeregfile_64x64 (early 0.950, late 1.050)
+   in func SS, shift SS, bist SS, func FF, shift FF, bist FF (without parasitics)
+
+``make flat-timing-bad`` keeps that case, with the engine's constraints stripped of their cell-delay
+derates, beside the earlier bad case, and CI runs it.
+
+A fresh clone of commit 45bd844, with ``build`` a link to a new, empty folder under /var/cache on a machine
+whose earlier build folders were gone, ran ``make signoff`` (eight threads) from 11:43 to 15:01 UTC,
+3 h 18 min, and exited 0. Nothing in the clone changed while it ran, and ``git status`` was clean at the
+end, so ``runs/signoff.csv`` and the three layout pictures came out unchanged. The later commits change
+only documents, records, a measurement script outside the build (``scripts/slide_timing``) and the README.
+Two RTL simulations of that script and of a scratch testbench ran beside the build's first hour.
+
+==============  ==============================================================================================
+Time (UTC)      Step (from the build folder's file times and logs)
+==============  ==============================================================================================
+11:43           ``make signoff`` started
+11:43-12:35     release 1.0's engine: placement (11:48), clock tree (11:50), global route (11:58), detailed
+                route (12:29), final stage (12:33), LEF and Liberty at SS, TT and FF (12:35)
+12:35-13:33     release 1.0's top: placement (12:39), clock tree (12:46), global route (12:52), detailed
+                route (13:31), final stage and GDS (13:33)
+12:35-13:09     beside the top: the ECO on the engine and the thin-path tables
+12:35-13:12     beside the top: ``signoff run signoff/bpd_engine.toml -j 2``
+13:09-13:46     ``signoff run signoff/bpd_engine_eco.toml --record``, then ``--release``
+13:33-13:51     ``make eco-top eco-images handoff``
+13:51-14:25     ``signoff run signoff/longan_bpd_eco.toml --record``, beside release 1.0's top run
+14:25-15:01     ``signoff run signoff/longan_bpd_eco.toml --release``, beside the project's own checks
+                (flat timing 14:25 to 14:52)
+15:01           ``make signoff`` exit status 0
+==============  ==============================================================================================
+
+Verdicts of the build's sign-off runs, in the same order as the second build's below, each equal to it:
+
+::
+
+   SIGNOFF PASS bpd_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bpd_engine_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bpd_engine_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS longan_bpd: 32 passed; not applicable: frozen, antenna
+   SIGNOFF PASS longan_bpd_eco: 31 passed; not applicable: frozen, antenna, record
+   SIGNOFF PASS longan_bpd_eco: 32 passed; not applicable: frozen, antenna
+
+Every figure of the six runs equals the second build's: setup +13.608, +13.509 and +68.976 ps, hold +5.03,
++18.556 and +7.79 ps, power 37.567, 37.383, 157.87 and 157.13 mW, port skew 20.7 and 37.8 ps, clock-pin
+slew 23.8 and 35.1 ps, IR drop 0.48% and 1.19%, macro power 14.8 and 155.5 mW, 31,831 placed engine cells
+with 3,005 resized and 9 added.
+
+Flat timing, with every macro of both levels derated (``build/own/flat_timing/summary.txt``):
+
+::
+
+   mode   corner    setup ns    setup tns   hold ns     hold tns  engine hold  top hold
+   func   SS           0.013        0.000     0.031        0.000       0.0308    0.0353
+   shift  SS           0.105        0.000     0.047        0.000       0.0490    0.0471
+   bist   SS           0.013        0.000     0.031        0.000       0.0308    0.0353
+   func   TT           0.191        0.000     0.018        0.000       0.0262    0.0177
+   shift  TT           0.189        0.000     0.029        0.000       0.0304    0.0294
+   bist   TT           0.191        0.000     0.018        0.000       0.0262    0.0177
+   func   FF           0.236        0.000     0.008        0.000       0.0164    0.0078
+   shift  FF           0.239        0.000     0.020        0.000       0.0200    0.0198
+   bist   FF           0.236        0.000     0.008        0.000       0.0164    0.0078
+   macros fakeram_256x64 x2, fakeregfile_128x64 x8, fakeregfile_64x64 x28
+   run time 1606 s
+   FLAT TIMING PASS: no negative slack in 3 modes at SS, TT and FF, engine hold at least 0.015 ns, and
+   every macro derated by 10%
+
+The worst slacks at SS and FF are those of the second build's flat run to the tenth of a picosecond, because
+no worst path starts at a register-file read. Those paths were read apart on the same outputs, in func mode,
+from the 36 register files' read clocks, in two sessions of the flat script with a report added (a scratch
+script that is not kept), first as the check runs and then with the register files set back to 0.95 and 1.05:
+
+==========  ============================================  ================  ================
+Corner      Worst path from a register-file read           With 0.90, 1.10   With 0.95, 1.05
+==========  ============================================  ================  ================
+SS, setup   u_engine0 bank 0 to its bist_fail flag         +169.2 ps         +180.1 ps
+FF, hold    u_engine0 bank 3 to u_posterior_read           +172.0 ps         +182.9 ps
+==========  ============================================  ================  ================
+
+The derate moves them by 10.9 ps, 5% of the register file's 218 ps clock-to-output, as expected, and they
+keep over 160 ps either way. At FF the read arc reads 196 ps in the path report (218 ps times 0.90).
+
+The project's own checks, run by the recipe side by side on the ECO's outputs, all passed with the second
+build's figures: IR at each engine placement 2.06% at u_engine2 VSS, idle power 5.1%, SLVT 0.8% of 142,688
+cells, memory BIST 38 of 38 macros, four-state, scan shift, hand-off read-back, monitors and the release
+comparison.
+
+Not done in this build: a byte comparison of its databases with the earlier builds', whose build folders
+were gone from the machine; the comparison is of the sign-off figures, the recorded figures file and the
+layout pictures.
+
+Second build, of c41508b
+------------------------
 
 A fresh clone of commit c41508b, with ``build`` a link to a new, empty folder under /var/cache on a machine
 whose earlier build folders were gone, ran ``make signoff`` (eight threads, the Makefile's default) from 01:12
