@@ -91,7 +91,7 @@ module slide_timing_tb;
     void'($value$plusargs("max_iter=%d", max_iter));
     void'($value$plusargs("slides=%d", measured_slides));
     void'($value$plusargs("seed=%d", random_state));
-    if (max_iter < 1 || max_iter > 63 || measured_slides < 1 || measured_slides >= MAX_SLIDES) begin
+    if (max_iter < 0 || max_iter > 63 || measured_slides < 1 || measured_slides >= MAX_SLIDES) begin
       $display("ERROR: max_iter %0d or slides %0d out of range", max_iter, measured_slides);
       $finish;
     end
@@ -233,6 +233,44 @@ module slide_timing_tb;
     end
   end
 
+  // slide 0 at each engine
+  // A transfer seen in cycle k is taken at edge k+1, and sts_busy seen low in cycle m fell at edge m.
+  int slide0_phase [ENGINES];
+  longint slide0_first [ENGINES];
+  longint slide0_last [ENGINES];
+  longint slide0_low [ENGINES];
+  int slide0_layers [ENGINES];
+  logic [ENGINES-1:0] busy;
+  logic [ENGINES-1:0] window_transfer;
+
+  assign busy = dut.sts_busy;
+  assign window_transfer = dut.win_valid & dut.win_ready;
+
+  initial
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      slide0_phase[engine] = 0;
+      slide0_layers[engine] = 0;
+    end
+
+  always @(negedge clk_core)
+    if (rst_core_n)
+      for (int engine = 0; engine < ENGINES; engine++) begin
+        if (slide0_phase[engine] == 2 && !busy[engine]) begin
+          slide0_low[engine] = cycle;
+          slide0_phase[engine] = 3;
+        end
+        if (slide0_phase[engine] inside {1, 2} && layer_request[engine])
+          slide0_layers[engine]++;
+        if (slide0_phase[engine] == 0 && window_transfer[engine]) begin
+          slide0_first[engine] = cycle + 1;
+          slide0_phase[engine] = 1;
+        end
+        if (slide0_phase[engine] == 1 && window_transfer[engine] && dut.win_last[engine]) begin
+          slide0_last[engine] = cycle + 1;
+          slide0_phase[engine] = 2;
+        end
+      end
+
   // report
   function automatic bit slide_committed(input int slide);
     for (int engine = 0; engine < ENGINES; engine++)
@@ -289,6 +327,14 @@ module slide_timing_tb;
           worst_from_word = int'(slowest - first_word_cycle[slide]);
       end
     end
+
+    for (int engine = 0; engine < ENGINES; engine++)
+      if (slide0_phase[engine] == 3)
+        $display("slide 0 engine %0d first_word_edge %0d last_word_edge %0d busy_low_edge %0d layers %0d after_first %0d after_last %0d",
+                 engine, slide0_first[engine], slide0_last[engine], slide0_low[engine], slide0_layers[engine],
+                 slide0_low[engine] - slide0_first[engine], slide0_low[engine] - slide0_last[engine]);
+      else
+        $display("slide 0 engine %0d did not end, phase %0d", engine, slide0_phase[engine]);
 
     $display("RESULT max_iter %0d slide_cycles %0d slides %0d limit %0d rounds %0d from_first_word %0d", max_iter, worst,
              full_slides, limit, rounds_sent, worst_from_word);
