@@ -727,9 +727,10 @@ changes them only when distribution starts, with all engines idle.
 
 sts_busy rises in the cycle after the first window word is taken and falls in
 the cycle after the last commit beat is taken. For slide 0, which commits
-nothing, it falls 48 cycles plus the number of layers after the last window
-word is taken (40 cycles with no layer). sts_converged and sts_iterations are
-updated at the end of each drain and hold until the next.
+nothing, it falls 75 cycles after the first window word is taken or 4 cycles
+after the last, whichever is later, plus 8 cycles and the number of layers when
+any layer is issued. sts_converged and sts_iterations are updated at the end of
+each drain and hold until the next.
 
 Commit
 ~~~~~~

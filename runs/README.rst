@@ -411,4 +411,5 @@ fill. The register files have a typical view only, so every path that starts or 
 
 One simulation run outside the layout flow is recorded here too. ``scripts/slide_timing/run.py`` measures
 a slide at maximum noise with every engine at its iteration limit, for the specification's largest
-cfg_max_iter within 3,000 cycles (``slide_timing.rst``).
+cfg_max_iter within 3,000 cycles, and the fall of sts_busy after slide 0 at the top and at one engine under
+four stall patterns (``slide_timing.rst``).

@@ -74,7 +74,7 @@ CI (`.ci/run`) runs `make ci`.
 | `constraints/` | SDC of both levels for the modes func, shift and bist |
 | `flow/` | Yosys and OpenROAD scripts, one a stage, and the bump map |
 | `signoff/` | sign-off configurations, locked limits and the list of open items |
-| `scripts/` | the project's own checks (floorplan, scan shift, four-state, SLVT, flat timing, IR at each engine placement, idle power, memory BIST on the final netlist) |
+| `scripts/` | the project's own checks (floorplan, scan shift, four-state, SLVT, flat timing, IR at each engine placement, idle power, memory BIST on the final netlist) and the slide-timing measurement of `runs/slide_timing.rst` |
 | `doc/` | specification, interface, integration notes and the design review |
 | `runs/` | run table, run records and layout pictures |
 
