@@ -91,6 +91,6 @@ Open, and known weaknesses (`signoff/pending` is empty; none of these rows is a 
 | Hand-off Liberty supplies | added from the LEF after write_timing_model; the read-back check now reads both levels' copies at each corner, but no power-aware tool has read them |
 | Reset synchronizer | the bench's check that s_axis_tready is low in the first clk_in cycle after a 16-cycle core reset holds in simulation only, since a metastable first sample could carry it past the reset (`doc/interface.rst`) |
 | Repeat of release 1.0 | closed: the second build of v1.0 gave every sign-off figure of both levels equal to the release build's, the first release 1.1 build remade both levels' DEF, netlist, SPEF and GDS byte-equal to it, and the one-piece release 1.1 builds of c41508b and 45bd844 gave release 1.0's sign-off figures at both levels twice more (`runs/release_build.rst`, `runs/release_1_1_build.rst`) |
-| CI time | closed: `make ci` (through `.ci/run`, empty HOME, new build folder) runs its three parts (the top's bench runs, the engine's, the layout part) side by side as three make processes. The landing CI of 056e004 passed in 465 s, and a local run at 407751f with nothing else running took 443 s. The layout part now also runs `flat-timing-bad` (78 s); a local run at c350bb1 with nothing else running took 622 s, the layout part being the longest |
+| CI time | closed: `make ci` (through `.ci/run`, empty HOME, new build folder) runs its three parts (the top's bench runs, the engine's, the layout part) side by side as three make processes. The layout part also runs `flat-timing-bad` (78 s) and is the longest. The landing CI of 731710d passed in 603 s, and a local run at a3dd3a1 took 701 s |
 
 The sign-off command is the only sign-off. Both levels of release 1.1 give SIGNOFF PASS, with and without the release bars.
